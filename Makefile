@@ -1,0 +1,58 @@
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+BUILD := build
+SIGNOFF_CONFIG := signoff/vdsp.toml
+PYTHON := python3
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: all model test-model check-cases lint bench bench-ci mutants coverage early-ci check-floorplan signoff ci clean
+
+all: place
+
+# MODEL AND CASES
+model:
+	$(PYTHON) model/gen_cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# Generated cases must match their generator
+check-cases:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	diff -r --exclude='.*' tests/cases $(BUILD)/cases
+
+# RTL
+lint:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module vdsp \
+	  tb/cells/sg13g2_slgcp_1.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	  $(RTL_FILES)
+
+# BENCH
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage
+
+include flow/flow.mk
+
+# FULL SIGN-OFF
+signoff: route
+	signoff run $(SIGNOFF_CONFIG)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,441 @@
+// Integer pipe: ALU, compares, branch resolution and address generation in E1, results carried to W.
+module vdsp_ipipe
+  import vdsp_exec_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_mode,
+  input  logic             stall,
+
+  // ISSUE
+  input  logic             issue,
+  input  int_ctrl_t        d_ctrl,
+  input  logic [31:0]      d_a,
+  input  logic [31:0]      d_b,
+  input  int_late_t        d_late_a,
+  input  int_late_t        d_late_b,
+
+  // KILLS AND SHARED STATE
+  input  logic             kill_e1,
+  input  logic             kill_e2,
+  input  logic             kill_w,
+  input  logic [7:0]       pred_file,
+  input  logic [1:0]       status_flags,
+
+  // E1 OPERAND SOURCES
+  input  logic [1:0][31:0] bypass_result,   // E2 results of I0 and I1
+  input  logic [1:0]       bypass_wen,
+  input  logic [31:0]      lsu_w_data,        // load result copies: integer file,
+  input  logic [31:0]      lsu_w_data_media,  // media file,
+  input  logic [31:0]      lsu_w_data_bypass, // bypass
+  input  logic [31:0]      e1_media_data,
+  input  logic [63:0]      sin_head,
+
+  // E1 STATE
+  output logic             e1_write_int,
+  output logic             e1_write_media,
+  output logic [4:0]       e1_dest,
+  output logic             e1_late,
+  output logic             e1_nx_load,
+
+  // E1 RESULTS
+  output logic             e1_active_halt,
+  output logic             e1_redirect,
+  output logic [31:0]      e1_redirect_addr,
+  output logic             e1_loop_set,
+  output logic             e1_loop_clear,
+  output logic [31:0]      e1_loop_start,
+  output logic [7:0]       e1_loop_lines,
+  output logic [31:0]      e1_loop_count,
+  output logic             e1_mem,
+  output logic [3:0]       e1_mem_kind,
+  output logic             e1_mem_nonexcepting,
+  output logic [31:0]      e1_mem_address,
+  output logic [31:0]      e1_mem_data,
+  output logic             e1_spop_remove,
+  output logic             e1_pcmp,
+  output logic [2:0]       e1_pd,
+  output logic [2:0]       e1_pn,
+  output logic             e1_compare,
+  output logic [7:0]       e1_pcmp_targets,
+  output logic             e1_rdstat_clear,
+
+  // LATER STAGES
+  output logic             e2_int_wen,
+  output logic             e2_media_wen,
+  output logic [4:0]       e2_dest,
+  output logic             e2_late,
+  output logic             e2_nx_load,
+  output logic [31:0]      e2_result,
+  output logic             e3_int_wen,
+  output logic             e3_media_wen,
+  output logic [4:0]       e3_dest,
+  output logic             e3_late,
+  output logic [31:0]      e3_result,
+  output logic             w_int_wen,
+  output logic             w_media_wen,
+  output logic [4:0]       w_dest,
+  output logic [31:0]      w_result,
+  output logic             rf_int_write,
+  output logic             rf_media_write,
+  output logic [31:0]      rf_data_low,      // integer registers 0 to 15
+  output logic [31:0]      rf_data_high,     // integer registers 16 to 31
+  output logic [31:0]      rf_media_data     // media file load port
+);
+
+  // E1 REGISTERS
+  logic        e1_valid;
+  int_ctrl_t   ctrl;
+  logic [31:0] e1_a;
+  logic [31:0] e1_b;
+  int_late_t   late_a;
+  int_late_t   late_b;
+  logic        e1_clk;
+
+  (* keep *) logic shift_left_copy0;         // operand reversal
+  (* keep *) logic shift_left_copy1;         // result reversal
+  (* keep *) logic jump_register_copy0;      // redirect address select
+  (* keep *) logic stream_high_copy0;        // stream word select
+
+  vdsp_clock_gate u_e1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_mode),
+    .gated_clk   (e1_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e1_valid <= 1'b0;
+    end else if (!stall) begin
+      e1_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge e1_clk) begin
+    ctrl <= d_ctrl;
+    e1_a <= d_a;
+    e1_b <= d_b;
+    late_a <= d_late_a;
+    late_b <= d_late_b;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    shift_left_copy0 <= d_ctrl.alu.alu_sll;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    shift_left_copy1 <= d_ctrl.alu.alu_sll;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    jump_register_copy0 <= d_ctrl.jalr;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    stream_high_copy0 <= d_ctrl.spop_remove;
+  end
+
+  // OPERAND BYPASS FROM E2 AND W
+  // The resolved selects are kept as nets, so the select and write-enable flops each drive a
+  // few gates and the 32-bit fanout hangs on a combinational net.
+  function automatic logic [3:0] late_pick(int_late_t sel, logic [1:0] wen);
+    logic [3:0] pick;
+    pick[0] = sel.e2_i1 && wen[1];
+    pick[1] = sel.e2_i0 && wen[0] && !pick[0];
+    pick[2] = sel.w_load && !pick[0] && !pick[1];
+    pick[3] = !pick[0] && !pick[1] && !pick[2];
+    return pick;
+  endfunction
+
+  function automatic logic [31:0] late_value(logic [3:0] pick, logic [31:0] captured, logic [1:0][31:0] e2_value,
+                                             logic [31:0] load_value);
+    return ({32{pick[0]}} & e2_value[1])
+         | ({32{pick[1]}} & e2_value[0])
+         | ({32{pick[2]}} & load_value)
+         | ({32{pick[3]}} & captured);
+  endfunction
+
+  (* keep *) logic [3:0] pick_a;
+  (* keep *) logic [3:0] pick_b;
+  logic [31:0] a;
+  logic [31:0] b;
+
+  assign pick_a = late_pick(late_a, bypass_wen);
+  assign pick_b = late_pick(late_b, bypass_wen);
+  assign a = late_value(pick_a, e1_a, bypass_result, lsu_w_data_bypass);
+  assign b = late_value(pick_b, e1_b, bypass_result, lsu_w_data_bypass);
+
+  // PREDICATE
+  logic active;
+
+  assign active = e1_valid && pred_file[ctrl.pred];
+
+  // ALU
+  logic [31:0] alu_a;
+  logic [31:0] alu_b;
+  logic [31:0] sum;
+  logic        equal;
+  logic        less;
+  logic        less_unsigned;
+  logic [31:0] shift_in;
+  logic [31:0] shift_out;
+  logic [31:0] shifted;
+  logic [31:0] alu_result;
+
+  assign alu_a = ctrl.a_zero ? 32'd0 : a;
+  assign alu_b = ctrl.b_imm ? ctrl.imm : b;
+  assign sum = 32'(prefix_add({8'd0, alu_a}, {8'd0, ctrl.alu.alu_sub ? ~alu_b : alu_b}, ctrl.alu.alu_sub));
+  assign equal = (alu_a == alu_b);
+  assign less_unsigned = !1'(prefix_add({8'd0, alu_a}, {8'd0, ~alu_b}, 1'b1) >> 32);
+  assign less = less_unsigned ^ alu_a[31] ^ alu_b[31];
+
+  // Left shifts run through the right shifter with the bits reversed
+  assign shift_in = shift_left_copy0 ? {<<{alu_a}} : alu_a;
+  assign shift_out = (shift_in >> alu_b[4:0]) | ({32{ctrl.alu.alu_sra && alu_a[31]}} & ~(32'hFFFF_FFFF >> alu_b[4:0]));
+  assign shifted = shift_left_copy1 ? {<<{shift_out}} : shift_out;
+
+  assign alu_result = ({32{ctrl.alu.alu_add || ctrl.alu.alu_sub}} & sum)
+                    | ({32{ctrl.alu.alu_slt}} & {31'd0, less})
+                    | ({32{ctrl.alu.alu_sltu}} & {31'd0, less_unsigned})
+                    | ({32{ctrl.alu.alu_xor}} & (alu_a ^ alu_b))
+                    | ({32{ctrl.alu.alu_or}} & (alu_a | alu_b))
+                    | ({32{ctrl.alu.alu_and}} & (alu_a & alu_b))
+                    | ({32{ctrl.alu.alu_sll || ctrl.alu.alu_srl || ctrl.alu.alu_sra}} & shifted);
+
+  // RESULT
+  logic [31:0] stream_word;
+  logic [31:0] result;
+
+  assign stream_word = stream_high_copy0 ? sin_head[63:32] : sin_head[31:0];
+  assign result = ({32{ctrl.result.res_alu}} & alu_result)
+                | ({32{ctrl.result.res_link}} & ctrl.link)
+                | ({32{ctrl.result.res_media}} & e1_media_data)
+                | ({32{ctrl.result.res_stream}} & stream_word)
+                | ({32{ctrl.result.res_status}} & {30'd0, status_flags})
+                | ({32{ctrl.result.res_move}} & a);
+
+  // BRANCHES, JUMPS AND LOOPS
+  logic        condition;
+  logic [31:0] address;
+  logic        count_zero;
+
+  always_comb begin
+    case (ctrl.cond)
+      COND_EQ: condition = equal;
+      COND_NE: condition = !equal;
+      COND_LT: condition = less;
+      COND_GE: condition = !less;
+      COND_LTU: condition = less_unsigned;
+      COND_GEU: condition = !less_unsigned;
+      default: condition = 1'b0;
+    endcase
+  end
+
+  assign address = 32'(prefix_add({8'd0, a}, {8'd0, ctrl.imm}, 1'b0));
+  assign count_zero = (a == 32'd0);
+
+  assign e1_redirect = active && ((ctrl.branch && condition) || ctrl.jal || ctrl.jalr || ctrl.loop || ctrl.icinv);
+  always_comb begin
+    e1_redirect_addr = ctrl.target;
+    if (jump_register_copy0) begin
+      e1_redirect_addr = {address[31:2], 2'b00};
+    end else if (ctrl.loop && count_zero) begin
+      e1_redirect_addr = ctrl.link;
+    end
+  end
+
+  assign e1_loop_set = active && ctrl.loop && !count_zero;
+  assign e1_loop_clear = active && ctrl.loop && count_zero;
+  assign e1_loop_start = ctrl.target;
+  assign e1_loop_lines = ctrl.imm[7:0];
+  assign e1_loop_count = a;
+  assign e1_active_halt = active && ctrl.halt;
+
+  // MEMORY, STREAM, COMPARE AND STATUS
+  assign e1_mem = active && ctrl.mem;
+  assign e1_mem_kind = ctrl.mem_op;
+  assign e1_mem_nonexcepting = ctrl.mem_nx;
+  assign e1_mem_address = address;
+  // An MSW reads no integer register, so b is zero for it
+  assign e1_mem_data = b | ({32{ctrl.media_store}} & e1_media_data);
+  assign e1_spop_remove = active && ctrl.spop && ctrl.spop_remove;
+  assign e1_pcmp = active && ctrl.pcmp;
+  assign e1_pd = ctrl.pd;
+  assign e1_pn = ctrl.pn;
+  assign e1_compare = condition;
+  assign e1_rdstat_clear = active && ctrl.rdstat_clear;
+
+  always_comb begin
+    e1_pcmp_targets = '0;
+    if (e1_valid && ctrl.pcmp) begin
+      e1_pcmp_targets[ctrl.pd] = 1'b1;
+      e1_pcmp_targets[ctrl.pn] = 1'b1;
+    end
+    e1_pcmp_targets[0] = 1'b0;
+  end
+
+  assign e1_write_int = e1_valid && ctrl.write_int;
+  assign e1_write_media = e1_valid && ctrl.write_media;
+  assign e1_dest = ctrl.dest;
+  assign e1_late = ctrl.late;
+  assign e1_nx_load = e1_valid && ctrl.nx_load;
+
+  // E2
+  logic e2_load;
+  logic e2_clk;
+
+  assign e2_load = active && (ctrl.write_int || ctrl.write_media) && !kill_e1 && !stall;
+
+  vdsp_clock_gate u_e2_gate (
+    .clk         (clk),
+    .enable      (e2_load),
+    .test_enable (scan_mode),
+    .gated_clk   (e2_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e2_int_wen <= 1'b0;
+      e2_media_wen <= 1'b0;
+      e2_nx_load <= 1'b0;
+    end else if (!stall) begin
+      e2_int_wen <= active && ctrl.write_int && !kill_e1;
+      e2_media_wen <= active && ctrl.write_media && !kill_e1;
+      e2_nx_load <= active && ctrl.nx_load && !kill_e1;
+    end
+  end
+
+  always_ff @(posedge e2_clk) begin
+    e2_dest <= ctrl.dest;
+    e2_late <= ctrl.late;
+    e2_result <= result;
+  end
+
+  // E3
+  logic e3_load;
+  logic e3_clk;
+
+  assign e3_load = (e2_int_wen || e2_media_wen) && !kill_e2 && !stall;
+
+  vdsp_clock_gate u_e3_gate (
+    .clk         (clk),
+    .enable      (e3_load),
+    .test_enable (scan_mode),
+    .gated_clk   (e3_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e3_int_wen <= 1'b0;
+      e3_media_wen <= 1'b0;
+    end else if (!stall) begin
+      e3_int_wen <= e2_int_wen && !kill_e2;
+      e3_media_wen <= e2_media_wen && !kill_e2;
+    end
+  end
+
+  always_ff @(posedge e3_clk) begin
+    e3_dest <= e2_dest;
+    e3_late <= e2_late;
+    e3_result <= e2_result;
+  end
+
+  // W
+  // The result is held in three copies: integer registers 0 to 15, integer registers 16 to 31,
+  // and the bypass with the media load port. Each 16-bit half of a copy has its own load select.
+  logic w_load;
+  logic w_clk;
+
+  (* keep *) logic [31:0] w_result_copy0;
+  (* keep *) logic [31:0] w_result_copy1;
+  (* keep *) logic [31:0] w_result_copy2;
+  (* keep *) logic        w_late_copy0;       // one select per 16 bits
+  (* keep *) logic        w_late_copy1;
+  (* keep *) logic        w_late_copy2;
+  (* keep *) logic        w_late_copy3;
+  (* keep *) logic        w_late_copy4;
+  (* keep *) logic        w_late_copy5;
+  (* keep *) logic        w_late_copy6;
+  (* keep *) logic        w_late_copy7;
+
+  assign w_load = (e3_int_wen || e3_media_wen) && !kill_e2 && !stall;
+
+  vdsp_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (scan_mode),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_int_wen <= 1'b0;
+      w_media_wen <= 1'b0;
+    end else if (!stall) begin
+      w_int_wen <= e3_int_wen && !kill_e2;
+      w_media_wen <= e3_media_wen && !kill_e2;
+    end
+  end
+
+  always_ff @(posedge w_clk) begin
+    w_dest <= e3_dest;
+  end
+
+  // Each copy sits in its own kept block, so synthesis does not merge them.
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_result_copy0 <= e3_result;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_result_copy1 <= e3_result;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_result_copy2 <= e3_result;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_late_copy0 <= e3_late;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_late_copy1 <= e3_late;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_late_copy2 <= e3_late;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_late_copy3 <= e3_late;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_late_copy4 <= e3_late;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_late_copy5 <= e3_late;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_late_copy6 <= e3_late;
+  end
+
+  (* keep *) always_ff @(posedge w_clk) begin
+    w_late_copy7 <= e3_late;
+  end
+
+  function automatic logic [31:0] load_pick(logic late_high, logic late_low, logic [31:0] value, logic [31:0] load);
+    return {late_high ? load[31:16] : value[31:16], late_low ? load[15:0] : value[15:0]};
+  endfunction
+
+  assign rf_data_low = load_pick(w_late_copy1, w_late_copy0, w_result_copy0, lsu_w_data);
+  assign rf_data_high = load_pick(w_late_copy3, w_late_copy2, w_result_copy1, lsu_w_data);
+  assign w_result = load_pick(w_late_copy5, w_late_copy4, w_result_copy2, lsu_w_data_bypass);
+  assign rf_media_data = load_pick(w_late_copy7, w_late_copy6, w_result_copy2, lsu_w_data_media);
+  assign rf_int_write = w_int_wen && !kill_w && !stall;
+  assign rf_media_write = w_media_wen && !kill_w && !stall;
+
+endmodule

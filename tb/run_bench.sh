@@ -17,18 +17,6 @@ if [ "$generated" != "$listed" ]; then
   exit 1
 fi
 
-# CLOCK GATE MODEL
-# Signoff brings its own model of the kit cell. This one serves local runs.
-cat > tb/cells/sg13g2_slgcp_1.v <<'EOF'
-module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
-  reg enable;
-  always_latch
-    if (!CLK)
-      enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-EOF
-
 # BUILD
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || printf '%s\n' rtl/*_pkg.sv rtl/*.sv | awk '!seen[$0]++')
 verilator --binary --timing --timescale 1ns/1ps \

@@ -192,8 +192,9 @@ module vdsp_dcache (
           data_write[victim]  = 1'b1;
           tag_enable = 1'b1;
           tag_write  = 1'b1;
-          tag_wdata[24 * victim +: 23] = {kind == KIND_STORE, 1'b1, miss_addr[31:11]};
-          tag_wmask[24 * victim +: 23] = {23{1'b1}};
+          // Shifted into the way, since a part-select at 24 * victim is mis-simulated once netlisted
+          tag_wdata  = 48'({kind == KIND_STORE, 1'b1, miss_addr[31:11]}) << (24 * victim);
+          tag_wmask  = 48'({23{1'b1}}) << (24 * victim);
         end
       end
 

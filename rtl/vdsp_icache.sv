@@ -109,8 +109,10 @@ module vdsp_icache (
         if (fill_last && !refill_error && !rsp_error && !discard) begin
           tag_enable = 1'b1;
           tag_write  = 1'b1;
-          tag_wdata[24 * victim +: 21] = {1'b1, refill_line[27:8]};
-          tag_wmask[24 * victim +: 21] = {21{1'b1}};
+          // Shifted into the way rather than written through a part-select at 24 * victim, which
+          // Yosys lowers to a select at a negative offset that Verilator evaluates wrongly.
+          tag_wdata  = 48'({1'b1, refill_line[27:8]}) << (24 * victim);
+          tag_wmask  = 48'({21{1'b1}}) << (24 * victim);
         end
       end
 

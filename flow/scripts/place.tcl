@@ -1,0 +1,41 @@
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+
+# DATABASE
+read_db $::env(FLOW_DIR)/2_floorplan.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5
+
+# GLOBAL PLACEMENT
+# A first pass without the pins lets the pins follow the cells on their own edges. The
+# timing-driven pass sees scan flops but no chains yet, which are stitched by location
+# afterwards.
+global_placement -skip_io -density 0.60
+source $::env(PROJECT_ROOT)/flow/scripts/pins.tcl
+global_placement -timing_driven -density 0.60
+
+# SCAN CHAINS
+source $::env(PROJECT_ROOT)/flow/scripts/scan_chains.tcl
+
+# PORT BUFFERS AND REPAIR
+# Buffering and repair pass over nets that case analysis holds constant, but scan_mode
+# and scan_en switch in test and drive every scan flop and clock gate. They are freed for
+# these two steps and held again for the reports.
+set scan_controls [get_ports {scan_mode scan_en}]
+unset_case_analysis $scan_controls
+buffer_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $scan_controls
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(FLOW_DIR)/3_place.odb
+
+# REPORTS
+source $::env(PROJECT_ROOT)/flow/scripts/reports.tcl

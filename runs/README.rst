@@ -1,0 +1,79 @@
+Flow runs
+=========
+
+Runs of the flow from synthesis through placement, and the checks that decided
+something. Timing is at the slow corner (1.08 V, 125 C) with the functional constraints,
+OCV derates and uncertainty, scan flops and clock gates, and ideal clocks. Overflow and
+DRC counts come from global and detailed routing, which these runs do not reach. Area is
+the standard cell area without the eight macros (700,783 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `place_platform_liberty <place_platform_liberty.rst>`_
+     - global placement, stopped at RSZ-0169
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `early_scan_crossing <early_scan_crossing.rst>`_
+     - early sign-off, constrained failed on scan chain 7
+     - -4.14
+     - -3310.1
+     - -0.01
+     -
+     -
+     - 1,250,782
+   * - `place_first <place_first.rst>`_
+     - detailed placement, early sign-off and floorplan check pass
+     - -3.43
+     - -1491.3
+     - -0.13
+     -
+     -
+     - 1,272,225
+   * - `place_repair_timing <place_repair_timing.rst>`_
+     - detailed placement with one setup repair pass
+     - -3.13
+     - -1530.4
+     -
+     -
+     -
+     - 1,267,616
+   * - `place_outline <place_outline.rst>`_ (before)
+     - detailed placement, floorplan check failed at 54.6%
+     - -1.66
+     - -381.5
+     - -0.22
+     -
+     -
+     - 1,261,901
+   * - `place_outline <place_outline.rst>`__
+     - detailed placement, early sign-off and floorplan check pass
+     - -0.39
+     - -30.6
+     - -0.16
+     -
+     -
+     - 1,300,771
+   * - `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_
+     - floorplan check on a damaged copy, 6 failures
+     -
+     -
+     -
+     -
+     -
+     -
+
+The RTL changed between these runs, so their figures are not a series. The record of
+each run names what it was run on.

@@ -24,6 +24,7 @@ check-cases:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	diff -r --exclude='.*' tests/cases $(BUILD)/cases
+	diff <(ls tests/cases/*.exp | xargs -n1 basename | sed 's/\.exp$$//' | sort) <(grep -v '^\s*$$' tb/cases.list | sort)
 
 # RTL
 lint:

@@ -2,6 +2,7 @@
   "top": "vdsp",
   "files": [
     "rtl/vdsp_exec_pkg.sv",
+    "rtl/vdsp_prefix_adder.sv",
     "rtl/vdsp_align.sv",
     "rtl/vdsp_axi.sv",
     "rtl/vdsp_clock_gate.sv",

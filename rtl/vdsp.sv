@@ -102,7 +102,8 @@ module vdsp #(
   assign scan_out = 8'd0;
 
   // FETCH AND EXECUTE SIGNALS
-  logic         stall;
+  logic         stall_counters;
+  logic         stall_execute;
   logic [3:0]   fb_count;
   logic [255:0] fb_ops;
   logic [31:0]  fb_addr;
@@ -125,7 +126,6 @@ module vdsp #(
   logic         e1_mem_nx;
   logic [31:0]  e1_mem_addr;
   logic [31:0]  e1_mem_wdata;
-  logic         lsu_e1_fault;
   logic [31:0]  lsu_w_data;
   logic [31:0]  lsu_w_data_media;
   logic [31:0]  lsu_w_data_bypass;
@@ -188,7 +188,6 @@ module vdsp #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_mode        (scan_mode),
-    .stall            (stall),
     .reset_vector     (reset_vector),
     .dcache_ready     (dcache_ready),
     .fb_count         (fb_count),
@@ -228,7 +227,7 @@ module vdsp #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_mode        (scan_mode),
-    .stall            (stall),
+    .stall            (stall_execute),
     .fb_count         (fb_count),
     .fb_ops           (fb_ops),
     .fb_addr          (fb_addr),
@@ -249,7 +248,6 @@ module vdsp #(
     .e1_mem_nx        (e1_mem_nx),
     .e1_mem_addr      (e1_mem_addr),
     .e1_mem_wdata     (e1_mem_wdata),
-    .lsu_e1_fault     (lsu_e1_fault),
     .lsu_w_data       (lsu_w_data),
     .lsu_w_data_media (lsu_w_data_media),
     .lsu_w_data_bypass(lsu_w_data_bypass),
@@ -286,8 +284,8 @@ module vdsp #(
     .e1_mem_nx         (e1_mem_nx),
     .e1_mem_addr       (e1_mem_addr),
     .e1_mem_wdata      (e1_mem_wdata),
-    .stall             (stall),
-    .lsu_e1_fault      (lsu_e1_fault),
+    .stall_counters    (stall_counters),
+    .stall_execute     (stall_execute),
     .lsu_w_data        (lsu_w_data),
     .lsu_w_data_media  (lsu_w_data_media),
     .lsu_w_data_bypass (lsu_w_data_bypass),
@@ -471,7 +469,7 @@ module vdsp #(
     .ev_macs          (ev_macs),
     .ev_imiss         (ev_imiss),
     .ev_dmiss         (ev_dmiss),
-    .ev_stall         (stall),
+    .ev_stall         (stall_counters),
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
     .hold_cycles      (hold_cycles),

@@ -38,7 +38,26 @@ module vdsp_align
   output logic         d_m0_valid,
   output logic [30:0]  d_m0_op,
   output logic         d_m1_valid,
-  output logic [30:0]  d_m1_op
+  output logic [30:0]  d_m1_op,
+
+  // D STAGE REGISTER READS AND INTERLOCK FIELDS
+  output logic [3:0][4:0] d_int_addr,      // I0 a, I0 b, I1 a, I1 b
+  output logic [3:0][31:1] d_int_select,   // the same, one-hot for the file
+  output logic [3:0]      d_int_used,
+  output logic [3:0][4:0] d_media_addr,    // M0 ma, M0 mb, M1 ma, M1 mb or the port 3 reader
+  output logic [3:0][MEDIA_REGS-1:0] d_media_select,
+  output logic [3:0]      d_media_used,
+  output logic            d_reader,        // an integer-class media reader uses port 3
+  output logic            d_store,
+  output logic [2:0]      d_store_pred,
+  output logic            d_rdstat,
+  output logic            d_spop,
+  output logic            d_spop_remove,
+  output logic [2:0]      d_spop_pred,
+  output logic            d_spush,
+  output logic [2:0]      d_spush_pred,
+  output logic            d_halt,
+  output logic [2:0]      d_halt_pred
 );
 
   logic [31:0] op [4];
@@ -266,6 +285,99 @@ module vdsp_align
     end
   end
 
+  // REGISTER READS AND INTERLOCK FIELDS
+  // Read addresses and the operations D holds for are steered here, so the register files
+  // and interlocks in D start from flops.
+  logic [3:0][4:0] int_addr;
+  logic [3:0]      int_used;
+  logic [3:0][4:0] media_addr;
+  logic [3:0]      media_used;
+  logic [4:0]      m1_mb;
+  logic [4:0]      reader_mb;
+  logic            m1_reads_mb;
+  logic            reader_present;
+  logic            store;
+  logic [2:0]      store_pred;
+  logic            rdstat;
+  logic            spop;
+  logic            spop_remove;
+  logic [2:0]      spop_pred;
+  logic            spush;
+  logic [2:0]      spush_pred;
+  logic            halt;
+  logic [2:0]      halt_pred;
+
+  always_comb begin
+    int_addr = '0;
+    int_used = '0;
+    media_addr = '0;
+    media_used = '0;
+    m1_mb = '0;
+    reader_mb = '0;
+    m1_reads_mb = 1'b0;
+    store = 1'b0;
+    store_pred = '0;
+    rdstat = 1'b0;
+    spop = 1'b0;
+    spop_remove = 1'b0;
+    spop_pred = '0;
+    spush = 1'b0;
+    spush_pred = '0;
+    halt = 1'b0;
+    halt_pred = '0;
+    for (int i = 0; i < 4; i++) begin
+      int_addr[0] = int_addr[0] | ({5{int_first[i]}} & info[i].reg_a);
+      int_addr[1] = int_addr[1] | ({5{int_first[i]}} & info[i].reg_b);
+      int_addr[2] = int_addr[2] | ({5{int_second[i]}} & info[i].reg_a);
+      int_addr[3] = int_addr[3] | ({5{int_second[i]}} & info[i].reg_b);
+      int_used[0] = int_used[0] | (int_first[i] && info[i].read_a && (info[i].reg_a != 5'd0));
+      int_used[1] = int_used[1] | (int_first[i] && info[i].read_b && (info[i].reg_b != 5'd0));
+      int_used[2] = int_used[2] | (int_second[i] && info[i].read_a && (info[i].reg_a != 5'd0));
+      int_used[3] = int_used[3] | (int_second[i] && info[i].read_b && (info[i].reg_b != 5'd0));
+      media_addr[0] = media_addr[0] | ({5{to_m0[i]}} & info[i].reg_ma);
+      media_addr[1] = media_addr[1] | ({5{to_m0[i]}} & info[i].reg_mb);
+      media_addr[2] = media_addr[2] | ({5{to_m1[i]}} & info[i].reg_ma);
+      m1_mb = m1_mb | ({5{to_m1[i]}} & info[i].reg_mb);
+      reader_mb = reader_mb | ({5{is_reader[i]}} & info[i].reg_mb);
+      media_used[0] = media_used[0] | (to_m0[i] && info[i].read_ma);
+      media_used[1] = media_used[1] | (to_m0[i] && info[i].read_mb);
+      media_used[2] = media_used[2] | (to_m1[i] && info[i].read_ma);
+      m1_reads_mb = m1_reads_mb | (to_m1[i] && info[i].read_mb);
+      store = store | (is_int[i] && info[i].store);
+      store_pred = store_pred | ({3{is_int[i] && info[i].store}} & op[i][30:28]);
+      rdstat = rdstat | (is_int[i] && info[i].rdstat);
+      spop = spop | (is_int[i] && info[i].spop);
+      spop_remove = spop_remove | (is_int[i] && info[i].spop && op[i][0]);
+      spop_pred = spop_pred | ({3{is_int[i] && info[i].spop}} & op[i][30:28]);
+      spush = spush | (is_media[i] && info[i].spush);
+      spush_pred = spush_pred | ({3{is_media[i] && info[i].spush}} & op[i][30:28]);
+      halt = halt | (is_int[i] && op[i][27:22] == OPC_HALT);
+      halt_pred = halt_pred | ({3{is_int[i] && op[i][27:22] == OPC_HALT}} & op[i][30:28]);
+    end
+
+    // An integer-class media reader takes M1's second port
+    media_addr[3] = reader_present ? reader_mb : m1_mb;
+    media_used[3] = reader_present || m1_reads_mb;
+  end
+
+  assign reader_present = |is_reader;
+
+  // The file read multiplexers take decoded selects from their own flops, which also keeps
+  // their load off the address flops of the bypass compares.
+  logic [3:0][31:1]           int_select;
+  logic [3:0][MEDIA_REGS-1:0] media_select;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int r = 1; r < 32; r++) begin
+        int_select[port][r] = int_addr[port] == 5'(r);
+      end
+      for (int r = 0; r < MEDIA_REGS; r++) begin
+        media_select[port][r] = media_addr[port] == 5'(r);
+      end
+    end
+  end
+
   // D STAGE REGISTERS
   logic take;
   logic d_clk;
@@ -279,15 +391,14 @@ module vdsp_align
     .gated_clk   (d_clk)
   );
 
+  // The flush also acts in a stall, because fetch drops its lines in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
-    end else if (!stall) begin
-      if (d_flush) begin
-        d_valid <= 1'b0;
-      end else if (d_load) begin
-        d_valid <= ready;
-      end
+    end else if (d_flush) begin
+      d_valid <= 1'b0;
+    end else if (!stall && d_load) begin
+      d_valid <= ready;
     end
   end
 
@@ -307,6 +418,23 @@ module vdsp_align
     d_m0_op <= m0_op[30:0];
     d_m1_valid <= |to_m1;
     d_m1_op <= m1_op[30:0];
+    d_int_addr <= int_addr;
+    d_int_select <= int_select;
+    d_int_used <= int_used;
+    d_media_addr <= media_addr;
+    d_media_select <= media_select;
+    d_media_used <= media_used;
+    d_reader <= reader_present;
+    d_store <= store;
+    d_store_pred <= store_pred;
+    d_rdstat <= rdstat;
+    d_spop <= spop;
+    d_spop_remove <= spop_remove;
+    d_spop_pred <= spop_pred;
+    d_spush <= spush;
+    d_spush_pred <= spush_pred;
+    d_halt <= halt;
+    d_halt_pred <= halt_pred;
   end
 
 endmodule

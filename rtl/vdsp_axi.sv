@@ -93,12 +93,13 @@ module vdsp_axi (
   assign dread_ready = ar_load && dread_valid;
   assign iread_ready = ar_load && !dread_valid;
 
-  // Handshake flops are forced low while port_enable is low. It falls one cycle ahead of
-  // the core reset, so no transfer is accepted while the logic behind the port is in reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // Handshake flops are cleared by port_enable, which falls one cycle ahead of the core
+  // reset, and stay low until the core reset has ended, so no transfer is accepted while
+  // the logic behind the port is in reset.
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable)
       m_axi_arvalid <= 1'b0;
-    else if (!port_enable)
+    else if (!rst_n)
       m_axi_arvalid <= 1'b0;
     else if (ar_load)
       m_axi_arvalid <= 1'b1;
@@ -119,11 +120,11 @@ module vdsp_axi (
   end
 
   // READ DATA
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable)
       m_axi_rready <= 1'b0;
     else
-      m_axi_rready <= port_enable;
+      m_axi_rready <= rst_n;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,11 +154,11 @@ module vdsp_axi (
   assign write_ready = write_load;
   assign write_busy  = outstanding != 3'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable) begin
       m_axi_awvalid <= 1'b0;
       m_axi_wvalid  <= 1'b0;
-    end else if (!port_enable) begin
+    end else if (!rst_n) begin
       m_axi_awvalid <= 1'b0;
       m_axi_wvalid  <= 1'b0;
     end else if (write_load) begin
@@ -188,11 +189,11 @@ module vdsp_axi (
   logic bvalid_q;
   logic berror_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable)
       m_axi_bready <= 1'b0;
     else
-      m_axi_bready <= port_enable;
+      m_axi_bready <= rst_n;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

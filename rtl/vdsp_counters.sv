@@ -31,12 +31,35 @@ module vdsp_counters (
 );
 
   // EVENT COUNTERS
+  // The events are registered here first, so the counts lag the events by one cycle and
+  // the wires from the far units end at a flop.
+  logic        bundle_event;
+  logic [2:0]  mac_event;
+  logic        imiss_event;
+  logic        dmiss_event;
+  logic        stall_event;
   logic [31:0] cycles;
   logic [31:0] bundles;
   logic [31:0] macs;
   logic [31:0] imisses;
   logic [31:0] dmisses;
   logic [31:0] stalls;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bundle_event <= 1'b0;
+      mac_event    <= 3'd0;
+      imiss_event  <= 1'b0;
+      dmiss_event  <= 1'b0;
+      stall_event  <= 1'b0;
+    end else begin
+      bundle_event <= ev_bundle;
+      mac_event    <= ev_macs;
+      imiss_event  <= ev_imiss;
+      dmiss_event  <= ev_dmiss;
+      stall_event  <= ev_stall;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,11 +71,11 @@ module vdsp_counters (
       stalls  <= 32'd0;
     end else begin
       cycles  <= cycles + 32'd1;
-      bundles <= bundles + {31'd0, ev_bundle};
-      macs    <= macs + {29'd0, ev_macs};
-      imisses <= imisses + {31'd0, ev_imiss};
-      dmisses <= dmisses + {31'd0, ev_dmiss};
-      stalls  <= stalls + {31'd0, ev_stall};
+      bundles <= bundles + {31'd0, bundle_event};
+      macs    <= macs + {29'd0, mac_event};
+      imisses <= imisses + {31'd0, imiss_event};
+      dmisses <= dmisses + {31'd0, dmiss_event};
+      stalls  <= stalls + {31'd0, stall_event};
     end
   end
 

@@ -35,6 +35,8 @@ module vdsp_dcache (
   input  logic [7:0]   e2_set,
 
   output logic         stall,
+  output logic         stall_counters,  // copies of the stall register
+  output logic         stall_execute,
   output logic         ready,
   output logic         fill_valid,     // refill data for the load in W
   output logic         lines_changed,  // a fill or invalidate replaced cache contents
@@ -93,11 +95,17 @@ module vdsp_dcache (
   logic [7:0]  store_mask;
   logic        victim;
   logic        way_counter;
-  logic        miss_stall;        // the global stall register, cloned after placement
+  logic        miss_stall;        // the global stall register
+  logic        stall_next;
   logic [7:0]  miss_set;
+
+  (* keep *) logic stall_copy0;   // counters
+  (* keep *) logic stall_copy1;   // execute
 
   assign miss_set   = miss_addr[10:3];
   assign stall      = miss_stall;
+  assign stall_counters = stall_copy0;
+  assign stall_execute  = stall_copy1;
   assign drain_slot = state == DRAIN;
   assign ready      = state != SWEEP;
 
@@ -312,6 +320,31 @@ module vdsp_dcache (
       way_counter <= 1'b0;
     else
       way_counter <= !way_counter;
+  end
+
+  // STALL COPIES
+  // The stall reaches every stage enable of the block, so the execute stages and the
+  // counters each take their own copy. The copies follow the controller below.
+  always_comb begin
+    stall_next = miss_stall;
+    if (state == IDLE && trigger)
+      stall_next = 1'b1;
+    else if (state == REPLAY_E2)
+      stall_next = 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stall_copy0 <= 1'b0;
+    else
+      stall_copy0 <= stall_next;
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stall_copy1 <= 1'b0;
+    else
+      stall_copy1 <= stall_next;
   end
 
   // CONTROLLER

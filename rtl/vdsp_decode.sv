@@ -26,18 +26,33 @@ module vdsp_decode
   input  logic [30:0]       d_m0_op,
   input  logic              d_m1_valid,
   input  logic [30:0]       d_m1_op,
+  input  logic [3:0][4:0]   d_int_addr,
+  input  logic [3:0]        d_int_used,
+  input  logic [3:0][4:0]   d_media_addr,
+  input  logic [3:0]        d_media_used,
+  input  logic              d_reader,
+  input  logic              d_store,
+  input  logic [2:0]        d_store_pred,
+  input  logic              d_rdstat,
+  input  logic              d_spop,
+  input  logic              d_spop_remove,
+  input  logic [2:0]        d_spop_pred,
+  input  logic              d_spush,
+  input  logic [2:0]        d_spush_pred,
+  input  logic              d_halt,
+  input  logic [2:0]        d_halt_pred,
   output logic              d_load,
   output logic              d_flush,
 
   // REGISTER FILE READS
-  output logic [3:0][4:0]   irf_read_addr,
   input  logic [3:0][31:0]  irf_read_data,
-  output logic [3:0][4:0]   mrf_read_addr,
   input  logic [3:0][31:0]  mrf_read_data,
 
   // PIPE STATE (0 I0, 1 I1, 2 M0, 3 M1)
   input  logic [1:0]        e1_write_int,
   input  logic [3:0]        e1_write_media,
+  input  logic [1:0]        e1_int_wen,        // with the predicate
+  input  logic [3:0]        e1_media_wen,
   input  logic [3:0][4:0]   e1_dest,
   input  logic [3:0]        e1_late,
   input  logic [1:0]        e2_int_wen,
@@ -59,12 +74,14 @@ module vdsp_decode
 
   // ISSUE
   output logic              i0_issue,
+  output logic              i0_capture,
   output int_ctrl_t         i0_ctrl,
   output logic [31:0]       i0_a,
   output logic [31:0]       i0_b,
   output int_late_t         i0_late_a,
   output int_late_t         i0_late_b,
   output logic              i1_issue,
+  output logic              i1_capture,
   output int_ctrl_t         i1_ctrl,
   output logic [31:0]       i1_a,
   output logic [31:0]       i1_b,
@@ -86,15 +103,16 @@ module vdsp_decode
   output media_late_t       m1_late_b,
 
   // E1 RESULTS OF THE INTEGER PIPES
-  input  logic [1:0]        e1_active_halt,
-  input  logic [1:0]        e1_redirect,
-  input  logic [1:0][31:0]  e1_redirect_addr,
-  input  logic [1:0]        e1_loop_set,
-  input  logic [1:0]        e1_loop_clear,
-  input  logic [1:0][31:0]  e1_loop_start,
-  input  logic [1:0][7:0]   e1_loop_lines,
-  input  logic [1:0][31:0]  e1_loop_count,
+  input  logic [1:0]        e1_control,
+  input  logic [1:0]        e2_redirect,       // registered at the end of E1
+  input  logic [1:0][31:0]  e2_redirect_addr,
+  input  logic [1:0]        e2_loop_set,
+  input  logic [1:0]        e2_loop_clear,
+  input  logic [1:0][31:0]  e2_loop_start,
+  input  logic [1:0][7:0]   e2_loop_lines,
+  input  logic [1:0][31:0]  e2_loop_count,
   input  logic [1:0]        e1_mem,
+  input  logic [1:0]        e1_mem_fault,
   input  logic [1:0][3:0]   e1_mem_kind,
   input  logic [1:0]        e1_mem_nonexcepting,
   input  logic [1:0][31:0]  e1_mem_address,
@@ -118,6 +136,7 @@ module vdsp_decode
   output logic              kill_e1,
   output logic              kill_e2,
   output logic              kill_w,
+  output logic              e1_squash,
 
   // FETCH
   output logic              ex_redirect,
@@ -135,7 +154,6 @@ module vdsp_decode
   output logic              e1_mem_nx,
   output logic [31:0]       e1_mem_addr,
   output logic [31:0]       e1_mem_wdata,
-  input  logic              lsu_e1_fault,
   input  logic              lsu_w_fault,
   input  logic              lsu_w_nx,
   input  logic              lsu_write_error,
@@ -178,35 +196,21 @@ module vdsp_decode
   assign info_m1 = op_info(d_m1_op[27:0], MEDIA_REGS);
 
   // READ PORTS
-  logic [3:0] int_used;
-  logic [3:0] media_used;
-  logic       reader_i0;
-  logic       reader_i1;
+  // Addresses come decoded from A, which also drives the file read selects
+  logic [3:0][4:0] irf_read_addr;
+  logic [3:0]      int_used;
+  logic [3:0][4:0] mrf_read_addr;
+  logic [3:0]      media_used;
 
-  assign reader_i0 = d_i0_valid && info_i0.media_reader;
-  assign reader_i1 = d_i1_valid && info_i1.media_reader;
-
-  assign irf_read_addr[0] = info_i0.reg_a;
-  assign irf_read_addr[1] = info_i0.reg_b;
-  assign irf_read_addr[2] = info_i1.reg_a;
-  assign irf_read_addr[3] = info_i1.reg_b;
-  assign int_used[0] = d_i0_valid && info_i0.read_a && (info_i0.reg_a != 5'd0);
-  assign int_used[1] = d_i0_valid && info_i0.read_b && (info_i0.reg_b != 5'd0);
-  assign int_used[2] = d_i1_valid && info_i1.read_a && (info_i1.reg_a != 5'd0);
-  assign int_used[3] = d_i1_valid && info_i1.read_b && (info_i1.reg_b != 5'd0);
-
-  assign mrf_read_addr[0] = info_m0.reg_ma;
-  assign mrf_read_addr[1] = info_m0.reg_mb;
-  assign mrf_read_addr[2] = info_m1.reg_ma;
-  assign mrf_read_addr[3] = reader_i0 ? info_i0.reg_mb : (reader_i1 ? info_i1.reg_mb : info_m1.reg_mb);
-  assign media_used[0] = d_m0_valid && info_m0.read_ma;
-  assign media_used[1] = d_m0_valid && info_m0.read_mb;
-  assign media_used[2] = d_m1_valid && info_m1.read_ma;
-  assign media_used[3] = reader_i0 || reader_i1 || (d_m1_valid && info_m1.read_mb);
+  assign irf_read_addr = d_int_addr;
+  assign int_used = d_int_used;
+  assign mrf_read_addr = d_media_addr;
+  assign media_used = d_media_used;
 
   // INTEGER OPERAND BYPASS
   // Sources newest first: E2, E3 and W of I1 then I0, then the file. A producer still in
-  // E1 is picked again in E1 from its E2 register, once its predicate is known there.
+  // E1 is read in E1 from its E2 register. Its predicate is already known in D, so E1 gets
+  // one-hot selects and only the final multiplexer.
   logic [5:0][31:0] int_source;
   logic [3:0]       int_source_late;
   logic [3:0][31:0] int_value;
@@ -244,10 +248,13 @@ module vdsp_decode
       for (int k = 0; k < 6; k++) begin
         int_value[port] = int_value[port] | ({32{pick[k]}} & int_source[k]);
       end
-      int_late[port].e2_i0 = int_used[port] && e1_write_int[0] && (e1_dest[0] == r);
-      int_late[port].e2_i1 = int_used[port] && e1_write_int[1] && (e1_dest[1] == r);
-      int_late[port].w_load = int_used[port] && (|(pick[3:2] & int_source_late[3:2]));
-      int_hold[port] = int_used[port] && ((int_late[port].e2_i0 && e1_late[0]) || (int_late[port].e2_i1 && e1_late[1])
+      int_late[port].e2_i1 = int_used[port] && e1_int_wen[1] && (e1_dest[1] == r);
+      int_late[port].e2_i0 = int_used[port] && e1_int_wen[0] && (e1_dest[0] == r) && !int_late[port].e2_i1;
+      int_late[port].w_load = int_used[port] && (|(pick[3:2] & int_source_late[3:2]))
+                              && !int_late[port].e2_i1 && !int_late[port].e2_i0;
+      int_late[port].d_value = !int_late[port].e2_i1 && !int_late[port].e2_i0 && !int_late[port].w_load;
+      int_hold[port] = int_used[port] && ((e1_write_int[0] && (e1_dest[0] == r) && e1_late[0])
+                                          || (e1_write_int[1] && (e1_dest[1] == r) && e1_late[1])
                                           || (|(pick[1:0] & int_source_late[1:0])));
     end
   end
@@ -280,6 +287,8 @@ module vdsp_decode
       logic [11:0] pick;
       logic        taken;
       logic [3:0]  e1_hit;
+      logic [3:0]  e1_pick;
+      logic        e1_taken;
       logic [3:0]  w_late;
       r = mrf_read_addr[port];
       for (int k = 0; k < 4; k++) begin
@@ -299,19 +308,32 @@ module vdsp_decode
       for (int p = 0; p < 4; p++) begin
         e1_hit[p] = media_used[port] && e1_write_media[p] && (e1_dest[p] == r);
       end
-      w_late = pick[7:4] & media_source_late[7:4];
-      media_late[port].e2_i0 = e1_hit[0];
-      media_late[port].e2_i1 = e1_hit[1];
-      media_late[port].e2_m0 = e1_hit[2];
-      media_late[port].e2_m1 = e1_hit[3];
-      media_late[port].w_load = media_used[port] && (w_late[0] || w_late[1]);
-      media_late[port].w_m1 = media_used[port] && w_late[2];
-      media_late[port].w_m0 = media_used[port] && w_late[3];
+      e1_taken = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        e1_pick[ORDER[k]] = e1_hit[ORDER[k]] && e1_media_wen[ORDER[k]] && !e1_taken;
+        e1_taken = e1_taken || e1_pick[ORDER[k]];
+      end
+      w_late = (media_used[port] && !e1_taken) ? pick[7:4] & media_source_late[7:4] : 4'd0;
+      media_late[port].e2_i0 = e1_pick[0];
+      media_late[port].e2_i1 = e1_pick[1];
+      media_late[port].e2_m0 = e1_pick[2];
+      media_late[port].e2_m1 = e1_pick[3];
+      media_late[port].w_load = w_late[0] || w_late[1];
+      media_late[port].w_m1 = w_late[2];
+      media_late[port].w_m0 = w_late[3];
+      media_late[port].d_value = !e1_taken && !(|w_late);
       media_hold[port] = (|(e1_hit & e1_late)) || (media_used[port] && (|(pick[3:0] & media_source_late[3:0])));
     end
   end
 
   // OTHER INTERLOCKS
+  // The E1 bundle's store, SPOP, SPUSH and HALT come from decode's own copy of their fields,
+  // so these holds never wait for a signal from the pipes or the LSU.
+  logic       e1_store_true;
+  logic       e1_spop_true;
+  logic       e1_spush_true;
+  logic       e1_halt_true;
+  logic       w_fault;
   logic [7:0] pred_maybe;
   logic       spop_pending;
   logic       spush_pending;
@@ -323,41 +345,44 @@ module vdsp_decode
 
   assign pred_maybe = pred_file | e1_pcmp_targets[0] | e1_pcmp_targets[1];
 
-  assign spop_pending = (d_i0_valid && info_i0.spop && pred_maybe[d_i0_op[30:28]])
-                     || (d_i1_valid && info_i1.spop && pred_maybe[d_i1_op[30:28]]);
-  assign spush_pending = (d_m0_valid && info_m0.spush && pred_maybe[d_m0_op[30:28]])
-                      || (d_m1_valid && info_m1.spush && pred_maybe[d_m1_op[30:28]]);
-  assign spop_hold = spop_pending && !(sin_count > ((|e1_spop_remove) ? 2'd1 : 2'd0));
-  assign spush_hold = spush_pending && !(sout_free > ((|e1_spush) ? 2'd1 : 2'd0));
-  assign store_hold = lsu_hold_store && ((d_i0_valid && info_i0.store) || (d_i1_valid && info_i1.store));
-  assign status_hold = ((d_i0_valid && info_i0.rdstat) || (d_i1_valid && info_i1.rdstat))
-                    && ((|e1_nx_load) || (|e2_nx_load));
+  assign spop_pending = d_spop && pred_maybe[d_spop_pred];
+  assign spush_pending = d_spush && pred_maybe[d_spush_pred];
+  assign spop_hold = spop_pending && !(sin_count > (e1_spop_true ? 2'd1 : 2'd0));
+  assign spush_hold = spush_pending && !(sout_free > (e1_spush_true ? 2'd1 : 2'd0));
+  assign store_hold = d_store && (lsu_hold_store || (e1_store_true && !e1_squash && !w_fault));
+  assign status_hold = d_rdstat && ((|e1_nx_load) || (|e2_nx_load));
 
   assign d_hold = (|int_hold) || (|media_hold) || spop_hold || spush_hold || store_hold || status_hold;
 
   // ISSUE
+  // A redirect or fault in E1 does not stop the bundle behind it from issuing. That bundle
+  // is squashed in E1 one cycle later, when the front end, A and D are flushed, so the
+  // branch compare and the alignment check reach only registers.
   logic halted;
   logic e1_halt;
-  logic e1_redirect_any;
   logic e1_fault;
   logic d_go;
   logic issue;
 
-  assign e1_halt = |e1_active_halt;
-  assign e1_redirect_any = |e1_redirect;
-  assign e1_fault = lsu_e1_fault && e1_mem_valid;
+  assign e1_halt = e1_halt_true && !e1_squash;
+  assign e1_fault = (|e1_mem_fault) && !e1_squash && !w_fault;
 
-  assign d_go = d_valid && !d_hold && !stall && !halted && !e1_halt && !ring_halt && !d_illegal && !d_fetch_fault;
-  assign issue = d_go && !e1_redirect_any && !e1_fault && !lsu_w_fault;
+  assign d_go = d_valid && !d_hold && !stall && !halted && !e1_halt && !ring_halt && !d_illegal && !d_fetch_fault
+             && !ex_redirect;
+  assign issue = d_go && !w_fault;
   assign d_load = !stall && !halted && (!d_valid || d_go);
   assign d_flush = ex_redirect;
 
+  // Only the valid flops see the load fault from W. The E1 registers load on d_go, which
+  // keeps that term off the clock gate enables.
   assign i0_issue = issue && d_i0_valid;
   assign i1_issue = issue && d_i1_valid;
   assign m0_issue = issue && d_m0_valid;
   assign m1_issue = issue && d_m1_valid;
-  assign m0_capture = m0_issue;
-  assign m1_capture = issue && (d_m1_valid || reader_i0 || reader_i1);
+  assign i0_capture = d_go && d_i0_valid;
+  assign i1_capture = d_go && d_i1_valid;
+  assign m0_capture = d_go && d_m0_valid;
+  assign m1_capture = d_go && (d_m1_valid || d_reader);
 
   assign i0_a = int_value[0];
   assign i0_b = int_value[1];
@@ -377,23 +402,68 @@ module vdsp_decode
   assign m1_late_b = media_late[3];
 
   // INTEGER CONTROL WORDS
+  // The target, next bundle and loop end adders sit outside the decode function, on the
+  // kept prefix adder.
   logic [31:0] next_addr;
 
-  assign next_addr = 32'(prefix_add({8'd0, d_addr}, {35'd0, d_length, 2'b00}, 1'b0));
+  vdsp_prefix_adder #(.WIDTH(32)) u_next_adder (
+    .a        (d_addr),
+    .b        ({27'd0, d_length, 2'b00}),
+    .carry_in (1'b0),
+    .sum      (next_addr)
+  );
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] target_base(logic [30:0] op, logic [31:0] pc);
+    return (op[27:26] != 2'b11 && op[27:22] == OPC_LOOP) ? {pc[31:4], 4'd0} : pc;
+  endfunction
+
+  function automatic logic [31:0] target_offset(logic [30:0] op);
+    if (op[27:26] == 2'b11) begin
+      return {op[19:0], 12'd0};
+    end else if (op[27:22] == OPC_JAL) begin
+      return {{13{op[16]}}, op[16:0], 2'b00};
+    end else if (op[27:22] == OPC_LOOP) begin
+      return 32'd16;
+    end
+    return {{18{op[11]}}, op[11:0], 2'b00};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [1:0][31:0] target_sum;
+  logic [1:0][27:0] loop_after_line;
+
+  for (genvar p = 0; p < 2; p++) begin : g_target
+    logic [30:0] op;
+    logic [31:0] pc;
+
+    assign op = (p == 0) ? d_i0_op : d_i1_op;
+    assign pc = (p == 0) ? d_i0_pc : d_i1_pc;
+
+    vdsp_prefix_adder #(.WIDTH(32)) u_target_adder (
+      .a        (target_base(op, pc)),
+      .b        (target_offset(op)),
+      .carry_in (1'b0),
+      .sum      (target_sum[p])
+    );
+
+    vdsp_prefix_adder #(.WIDTH(28)) u_loop_adder (
+      .a        (pc[31:4]),
+      .b        ({20'd0, op[7:0]}),
+      .carry_in (1'b1),
+      .sum      (loop_after_line[p])
+    );
+  end
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic int_ctrl_t int_control(logic [30:0] op, op_info_t info, logic [31:0] pc,
-                                            logic [31:0] next);
+                                            logic [31:0] next, logic [31:0] sum, logic [27:0] loop_after);
     int_ctrl_t   c;
     logic [5:0]  opc;
-    logic [31:0] line;
-    logic [31:0] base;
     logic [31:0] offset;
-    logic [31:0] sum;
     logic [31:0] imm12;
     c = '0;
     opc = op[27:22];
-    line = {pc[31:4], 4'd0};
     imm12 = {{20{op[11]}}, op[11:0]};
     c.pred = op[30:28];
     c.dest = info.reg_d;
@@ -405,12 +475,10 @@ module vdsp_decode
     c.b_imm = 1'b1;
     c.imm = imm12;
     c.link = next;
-    base = pc;
-    offset = {imm12[29:0], 2'b00};
+    offset = target_offset(op);
     if (op[27:26] == 2'b11) begin
       c.alu.alu_add = 1'b1;
       c.a_zero = 1'b1;
-      offset = {op[19:0], 12'd0};
     end else begin
       case (opc)
         OPC_OP: begin
@@ -468,7 +536,6 @@ module vdsp_decode
           c.jal = 1'b1;
           c.result = '0;
           c.result.res_link = 1'b1;
-          offset = {{13{op[16]}}, op[16:0], 2'b00};
         end
         OPC_JALR: begin
           c.jalr = 1'b1;
@@ -498,9 +565,7 @@ module vdsp_decode
         end
         OPC_LOOP: begin
           c.loop = 1'b1;
-          base = line;
-          offset = 32'd16;
-          c.link = {28'(prefix_add({12'd0, line[31:4]}, {32'd0, op[7:0]}, 1'b1)), 4'd0};
+          c.link = {loop_after, 4'd0};
         end
         OPC_ICINV: begin
           c.icinv = 1'b1;
@@ -516,14 +581,10 @@ module vdsp_decode
           c.result = '0;
           c.result.res_status = 1'b1;
         end
-        OPC_HALT: begin
-          c.halt = 1'b1;
-        end
         default: begin
         end
       endcase
     end
-    sum = 32'(prefix_add({8'd0, base}, {8'd0, offset}, 1'b0));
     c.target = c.icinv ? next : sum;
     if ((op[27:26] == 2'b11) && op[25]) begin
       c.imm = sum;
@@ -534,8 +595,8 @@ module vdsp_decode
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign i0_ctrl = int_control(d_i0_op, info_i0, d_i0_pc, next_addr);
-  assign i1_ctrl = int_control(d_i1_op, info_i1, d_i1_pc, next_addr);
+  assign i0_ctrl = int_control(d_i0_op, info_i0, d_i0_pc, next_addr, target_sum[0], loop_after_line[0]);
+  assign i1_ctrl = int_control(d_i1_op, info_i1, d_i1_pc, next_addr, target_sum[1], loop_after_line[1]);
 
   // MEDIA CONTROL WORDS
   /* verilator lint_off UNUSEDSIGNAL */
@@ -572,6 +633,14 @@ module vdsp_decode
   logic        e1_valid;
   logic [31:0] e1_addr;
   logic [2:0]  e1_seq;
+  logic        e1_store_op;
+  logic [2:0]  e1_store_pred;
+  logic        e1_spop_op;
+  logic [2:0]  e1_spop_pred;
+  logic        e1_spush_op;
+  logic [2:0]  e1_spush_pred;
+  logic        e1_halt_op;
+  logic [2:0]  e1_halt_pred;
   logic        e2_valid;
   logic [31:0] e2_addr;
   logic        e3_valid;
@@ -584,7 +653,7 @@ module vdsp_decode
 
   vdsp_clock_gate u_e1_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (d_go),
     .test_enable (scan_mode),
     .gated_clk   (e1_clk)
   );
@@ -625,7 +694,20 @@ module vdsp_decode
   always_ff @(posedge e1_clk) begin
     e1_addr <= d_addr;
     e1_seq <= d_seq;
+    e1_store_op <= d_store;
+    e1_store_pred <= d_store_pred;
+    e1_spop_op <= d_spop_remove;
+    e1_spop_pred <= d_spop_pred;
+    e1_spush_op <= d_spush;
+    e1_spush_pred <= d_spush_pred;
+    e1_halt_op <= d_halt;
+    e1_halt_pred <= d_halt_pred;
   end
+
+  assign e1_store_true = e1_valid && e1_store_op && pred_file[e1_store_pred];
+  assign e1_spop_true = e1_valid && e1_spop_op && pred_file[e1_spop_pred];
+  assign e1_spush_true = e1_valid && e1_spush_op && pred_file[e1_spush_pred];
+  assign e1_halt_true = e1_valid && e1_halt_op && pred_file[e1_halt_pred];
 
   always_ff @(posedge e2_clk) begin
     e2_addr <= e1_addr;
@@ -640,42 +722,63 @@ module vdsp_decode
   end
 
   // KILLS
-  assign kill_e1 = e1_fault || lsu_w_fault;
-  assign kill_e2 = lsu_w_fault;
-  assign kill_w = lsu_w_fault;
+  // The LSU's fault flag comes from its W registers, and is qualified here with the
+  // execute copy of the stall.
+  assign w_fault = lsu_w_fault && !stall;
+  assign kill_e1 = e1_fault || w_fault || e1_squash;
+  assign kill_e2 = w_fault;
+  assign kill_w = w_fault;
 
   // REDIRECT AND LOOP
+  // The pipes register their redirects at the end of E1, and fetch starts on the target in
+  // the next cycle. I0 wins when both pipes redirect. The bundle then in E1 is squashed, and
+  // the squash is held through a stall until that bundle leaves E1.
   logic loop_pipe;
+  logic fault_squash;
+  logic squash_held;
 
-  assign ex_redirect = e1_redirect_any && !stall && !lsu_w_fault;
-  assign ex_redirect_addr = e1_redirect[0] ? e1_redirect_addr[0] : e1_redirect_addr[1];
-  assign ex_redirect_seq = e1_seq;
+  assign loop_pipe = e2_loop_set[1] || e2_loop_clear[1];
+  assign ex_redirect = |e2_redirect;
+  assign ex_redirect_addr = e2_redirect[0] ? e2_redirect_addr[0] : e2_redirect_addr[1];
+  assign ex_loop_set = |e2_loop_set;
+  assign ex_loop_clear = |e2_loop_clear;
+  assign ex_loop_start = e2_loop_start[loop_pipe];
+  assign ex_loop_lines = e2_loop_lines[loop_pipe];
+  assign ex_loop_count = e2_loop_count[loop_pipe];
+  assign e1_squash = ex_redirect || fault_squash || squash_held;
 
-  assign loop_pipe = e1_loop_set[1] || e1_loop_clear[1];
-  assign ex_loop_set = ex_redirect && (|e1_loop_set);
-  assign ex_loop_clear = ex_redirect && (|e1_loop_clear);
-  assign ex_loop_start = e1_loop_start[loop_pipe];
-  assign ex_loop_lines = e1_loop_lines[loop_pipe];
-  assign ex_loop_count = e1_loop_count[loop_pipe];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fault_squash <= 1'b0;
+      squash_held <= 1'b0;
+    end else begin
+      fault_squash <= e1_fault && !stall;
+      squash_held <= e1_squash && stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ex_redirect_seq <= e1_seq;
+  end
 
   // LSU REQUEST
   logic mem_pipe;
 
   assign mem_pipe = e1_mem[1];
-  assign e1_mem_valid = (|e1_mem) && !lsu_w_fault;
+  assign e1_mem_valid = (|e1_mem) && !w_fault && !e1_squash;
   assign e1_mem_op = e1_mem_kind[mem_pipe];
   assign e1_mem_nx = e1_mem_nonexcepting[mem_pipe];
   assign e1_mem_addr = e1_mem_address[mem_pipe];
   assign e1_mem_wdata = e1_mem_data[mem_pipe];
 
   // STREAM
-  assign e1_pop = (|e1_spop_remove) && !stall && !lsu_w_fault;
-  assign e1_push = (|e1_spush) && !stall && !lsu_w_fault;
+  assign e1_pop = (|e1_spop_remove) && !stall && !w_fault && !e1_squash;
+  assign e1_push = (|e1_spush) && !stall && !w_fault && !e1_squash;
   assign e1_push_data = e1_spush[1] ? e1_spush_data[1] : e1_spush_data[0];
 
   // EVENTS
-  assign ev_bundle = e1_valid && !stall;
-  assign ev_macs = stall ? 3'd0 : {e1_mac[0] && e1_mac[1], e1_mac[0] ^ e1_mac[1], 1'b0};
+  assign ev_bundle = e1_valid && !stall && !e1_squash;
+  assign ev_macs = (stall || e1_squash) ? 3'd0 : {e1_mac[0] && e1_mac[1], e1_mac[0] ^ e1_mac[1], 1'b0};
 
   // PREDICATE FILE
   // Compares write at the end of E1, so the next bundle reads them in its own E1.
@@ -732,11 +835,13 @@ module vdsp_decode
   logic       resume;
   logic [3:0] d_cause;
 
-  assign take_w_fault = lsu_w_fault && !stall;
+  assign take_w_fault = w_fault;
   assign take_e1_fault = e1_fault && !stall;
   assign take_e1_halt = e1_halt && !stall;
-  assign take_d_halt = d_valid && !stall && !halted && !e1_redirect_any && !e1_halt && !e1_fault && !lsu_w_fault
-                    && (ring_halt || d_illegal || d_fetch_fault);
+  // A bundle in E1 that may redirect defers the D halt by one cycle, since nothing issues
+  // behind it, so the branch compare stays off this path.
+  assign take_d_halt = d_valid && !stall && !halted && !(|e1_control) && !e1_halt && !e1_fault && !w_fault
+                    && !ex_redirect && (ring_halt || d_illegal || d_fetch_fault);
   assign store_fault = (e1_mem_op >= MEM_SB) && (e1_mem_op <= MEM_MSW);
   assign d_cause = ring_halt ? CAUSE_RING : (d_fetch_fault ? CAUSE_FETCH_FAULT : CAUSE_ILLEGAL);
   assign resume = halted && (((halt_cause == CAUSE_HALT_OP) && ring_resume) || ((halt_cause == CAUSE_RING) && !ring_halt));

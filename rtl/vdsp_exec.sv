@@ -35,7 +35,6 @@ module vdsp_exec
   output logic         e1_mem_nx,
   output logic [31:0]  e1_mem_addr,
   output logic [31:0]  e1_mem_wdata,
-  input  logic         lsu_e1_fault,
   input  logic [31:0]  lsu_w_data,          // load result copies: integer file,
   input  logic [31:0]  lsu_w_data_media,    // media file,
   input  logic [31:0]  lsu_w_data_bypass,   // bypass
@@ -86,6 +85,21 @@ module vdsp_exec
   logic [30:0] d_m0_op;
   logic        d_m1_valid;
   logic [30:0] d_m1_op;
+  logic [3:0][4:0] d_int_addr;
+  logic [3:0]      d_int_used;
+  logic [3:0][4:0] d_media_addr;
+  logic [3:0]      d_media_used;
+  logic            d_reader;
+  logic            d_store;
+  logic [2:0]      d_store_pred;
+  logic            d_rdstat;
+  logic            d_spop;
+  logic            d_spop_remove;
+  logic [2:0]      d_spop_pred;
+  logic            d_spush;
+  logic [2:0]      d_spush_pred;
+  logic            d_halt;
+  logic [2:0]      d_halt_pred;
 
   vdsp_align #(
     .MEDIA_REGS (MEDIA_REGS)
@@ -118,13 +132,30 @@ module vdsp_exec
     .d_m0_valid    (d_m0_valid),
     .d_m0_op       (d_m0_op),
     .d_m1_valid    (d_m1_valid),
-    .d_m1_op       (d_m1_op)
+    .d_m1_op       (d_m1_op),
+    .d_int_addr    (d_int_addr),
+    .d_int_select  (irf_read_select),
+    .d_int_used    (d_int_used),
+    .d_media_addr  (d_media_addr),
+    .d_media_select (mrf_read_select),
+    .d_media_used  (d_media_used),
+    .d_reader      (d_reader),
+    .d_store       (d_store),
+    .d_store_pred  (d_store_pred),
+    .d_rdstat      (d_rdstat),
+    .d_spop        (d_spop),
+    .d_spop_remove (d_spop_remove),
+    .d_spop_pred   (d_spop_pred),
+    .d_spush       (d_spush),
+    .d_spush_pred  (d_spush_pred),
+    .d_halt        (d_halt),
+    .d_halt_pred   (d_halt_pred)
   );
 
   // REGISTER FILES
-  logic [3:0][4:0]  irf_read_addr;
+  logic [3:0][31:1] irf_read_select;
   logic [3:0][31:0] irf_read_data;
-  logic [3:0][4:0]  mrf_read_addr;
+  logic [3:0][MEDIA_REGS-1:0] mrf_read_select;
   logic [3:0][31:0] mrf_read_data;
   logic [1:0]       irf_write_enable;
   logic [1:0][4:0]  irf_write_addr;
@@ -139,7 +170,7 @@ module vdsp_exec
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_mode       (scan_mode),
-    .read_addr       (irf_read_addr),
+    .read_select     (irf_read_select),
     .read_data       (irf_read_data),
     .write_enable    (irf_write_enable),
     .write_addr      (irf_write_addr),
@@ -153,7 +184,7 @@ module vdsp_exec
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_mode       (scan_mode),
-    .read_addr       (mrf_read_addr),
+    .read_select     (mrf_read_select),
     .read_data       (mrf_read_data),
     .write_enable    (mrf_write_enable),
     .write_addr      (mrf_write_addr),
@@ -164,6 +195,8 @@ module vdsp_exec
   // PIPE STATE (0 I0, 1 I1, 2 M0, 3 M1)
   logic [1:0]       e1_write_int;
   logic [3:0]       e1_write_media;
+  logic [1:0]       e1_int_wen;
+  logic [3:0]       e1_media_wen;
   logic [3:0][4:0]  e1_dest;
   logic [3:0]       e1_late;
   logic [1:0]       e2_int_wen;
@@ -185,12 +218,14 @@ module vdsp_exec
 
   // ISSUE
   logic        i0_issue;
+  logic        i0_capture;
   int_ctrl_t   i0_ctrl;
   logic [31:0] i0_a;
   logic [31:0] i0_b;
   int_late_t   i0_late_a;
   int_late_t   i0_late_b;
   logic        i1_issue;
+  logic        i1_capture;
   int_ctrl_t   i1_ctrl;
   logic [31:0] i1_a;
   logic [31:0] i1_b;
@@ -212,15 +247,17 @@ module vdsp_exec
   media_late_t m1_late_b;
 
   // E1 RESULTS
-  logic [1:0]       e1_active_halt;
-  logic [1:0]       e1_redirect;
-  logic [1:0][31:0] e1_redirect_addr;
-  logic [1:0]       e1_loop_set;
-  logic [1:0]       e1_loop_clear;
-  logic [1:0][31:0] e1_loop_start;
-  logic [1:0][7:0]  e1_loop_lines;
-  logic [1:0][31:0] e1_loop_count;
+  logic [1:0]       e1_control;
+  logic             e1_squash;
+  logic [1:0]       e2_redirect;
+  logic [1:0][31:0] e2_redirect_addr;
+  logic [1:0]       e2_loop_set;
+  logic [1:0]       e2_loop_clear;
+  logic [1:0][31:0] e2_loop_start;
+  logic [1:0][7:0]  e2_loop_lines;
+  logic [1:0][31:0] e2_loop_count;
   logic [1:0]       e1_mem;
+  logic [1:0]       e1_mem_fault;
   logic [1:0][3:0]  e1_mem_kind;
   logic [1:0]       e1_mem_nonexcepting;
   logic [1:0][31:0] e1_mem_address;
@@ -265,14 +302,29 @@ module vdsp_exec
     .d_m0_op             (d_m0_op),
     .d_m1_valid          (d_m1_valid),
     .d_m1_op             (d_m1_op),
+    .d_int_addr          (d_int_addr),
+    .d_int_used          (d_int_used),
+    .d_media_addr        (d_media_addr),
+    .d_media_used        (d_media_used),
+    .d_reader            (d_reader),
+    .d_store             (d_store),
+    .d_store_pred        (d_store_pred),
+    .d_rdstat            (d_rdstat),
+    .d_spop              (d_spop),
+    .d_spop_remove       (d_spop_remove),
+    .d_spop_pred         (d_spop_pred),
+    .d_spush             (d_spush),
+    .d_spush_pred        (d_spush_pred),
+    .d_halt              (d_halt),
+    .d_halt_pred         (d_halt_pred),
     .d_load              (d_load),
     .d_flush             (d_flush),
-    .irf_read_addr       (irf_read_addr),
     .irf_read_data       (irf_read_data),
-    .mrf_read_addr       (mrf_read_addr),
     .mrf_read_data       (mrf_read_data),
     .e1_write_int        (e1_write_int),
     .e1_write_media      (e1_write_media),
+    .e1_int_wen          (e1_int_wen),
+    .e1_media_wen        (e1_media_wen),
     .e1_dest             (e1_dest),
     .e1_late             (e1_late),
     .e2_int_wen          (e2_int_wen),
@@ -292,12 +344,14 @@ module vdsp_exec
     .e1_nx_load          (e1_nx_load),
     .e2_nx_load          (e2_nx_load),
     .i0_issue            (i0_issue),
+    .i0_capture          (i0_capture),
     .i0_ctrl             (i0_ctrl),
     .i0_a                (i0_a),
     .i0_b                (i0_b),
     .i0_late_a           (i0_late_a),
     .i0_late_b           (i0_late_b),
     .i1_issue            (i1_issue),
+    .i1_capture          (i1_capture),
     .i1_ctrl             (i1_ctrl),
     .i1_a                (i1_a),
     .i1_b                (i1_b),
@@ -317,15 +371,16 @@ module vdsp_exec
     .m1_b                (m1_b),
     .m1_late_a           (m1_late_a),
     .m1_late_b           (m1_late_b),
-    .e1_active_halt      (e1_active_halt),
-    .e1_redirect         (e1_redirect),
-    .e1_redirect_addr    (e1_redirect_addr),
-    .e1_loop_set         (e1_loop_set),
-    .e1_loop_clear       (e1_loop_clear),
-    .e1_loop_start       (e1_loop_start),
-    .e1_loop_lines       (e1_loop_lines),
-    .e1_loop_count       (e1_loop_count),
+    .e1_control          (e1_control),
+    .e2_redirect         (e2_redirect),
+    .e2_redirect_addr    (e2_redirect_addr),
+    .e2_loop_set         (e2_loop_set),
+    .e2_loop_clear       (e2_loop_clear),
+    .e2_loop_start       (e2_loop_start),
+    .e2_loop_lines       (e2_loop_lines),
+    .e2_loop_count       (e2_loop_count),
     .e1_mem              (e1_mem),
+    .e1_mem_fault        (e1_mem_fault),
     .e1_mem_kind         (e1_mem_kind),
     .e1_mem_nonexcepting (e1_mem_nonexcepting),
     .e1_mem_address      (e1_mem_address),
@@ -345,6 +400,7 @@ module vdsp_exec
     .kill_e1             (kill_e1),
     .kill_e2             (kill_e2),
     .kill_w              (kill_w),
+    .e1_squash           (e1_squash),
     .ex_redirect         (ex_redirect),
     .ex_redirect_addr    (ex_redirect_addr),
     .ex_redirect_seq     (ex_redirect_seq),
@@ -358,7 +414,6 @@ module vdsp_exec
     .e1_mem_nx           (e1_mem_nx),
     .e1_mem_addr         (e1_mem_addr),
     .e1_mem_wdata        (e1_mem_wdata),
-    .lsu_e1_fault        (lsu_e1_fault),
     .lsu_w_fault         (lsu_w_fault),
     .lsu_w_nx            (lsu_w_nx),
     .lsu_write_error     (lsu_write_error),
@@ -386,6 +441,7 @@ module vdsp_exec
   logic [1:0][31:0] int_rf_low;
   logic [1:0][31:0] int_rf_high;
   logic [1:0][31:0] media_port_data;
+  logic [1:0][1:0]  media_port_select;
 
   for (genvar p = 0; p < 2; p++) begin : g_ipipe
     vdsp_ipipe u_ipipe (
@@ -394,6 +450,7 @@ module vdsp_exec
       .scan_mode           (scan_mode),
       .stall               (stall),
       .issue               (p == 0 ? i0_issue : i1_issue),
+      .capture             (p == 0 ? i0_capture : i1_capture),
       .d_ctrl              (p == 0 ? i0_ctrl : i1_ctrl),
       .d_a                 (p == 0 ? i0_a : i1_a),
       .d_b                 (p == 0 ? i0_b : i1_b),
@@ -402,10 +459,10 @@ module vdsp_exec
       .kill_e1             (kill_e1),
       .kill_e2             (kill_e2),
       .kill_w              (kill_w),
+      .squash              (e1_squash),
       .pred_file           (pred_file),
       .status_flags        (status_flags),
       .bypass_result       (e2_result[1:0]),
-      .bypass_wen          (e2_int_wen),
       .lsu_w_data          (lsu_w_data),
       .lsu_w_data_media    (lsu_w_data_media),
       .lsu_w_data_bypass   (lsu_w_data_bypass),
@@ -413,18 +470,21 @@ module vdsp_exec
       .sin_head            (sin_head),
       .e1_write_int        (e1_write_int[p]),
       .e1_write_media      (e1_write_media[p]),
+      .e1_int_wen          (e1_int_wen[p]),
+      .e1_media_wen        (e1_media_wen[p]),
       .e1_dest             (e1_dest[p]),
       .e1_late             (e1_late[p]),
       .e1_nx_load          (e1_nx_load[p]),
-      .e1_active_halt      (e1_active_halt[p]),
-      .e1_redirect         (e1_redirect[p]),
-      .e1_redirect_addr    (e1_redirect_addr[p]),
-      .e1_loop_set         (e1_loop_set[p]),
-      .e1_loop_clear       (e1_loop_clear[p]),
-      .e1_loop_start       (e1_loop_start[p]),
-      .e1_loop_lines       (e1_loop_lines[p]),
-      .e1_loop_count       (e1_loop_count[p]),
+      .e1_control          (e1_control[p]),
+      .e2_redirect         (e2_redirect[p]),
+      .e2_redirect_addr    (e2_redirect_addr[p]),
+      .e2_loop_set         (e2_loop_set[p]),
+      .e2_loop_clear       (e2_loop_clear[p]),
+      .e2_loop_start       (e2_loop_start[p]),
+      .e2_loop_lines       (e2_loop_lines[p]),
+      .e2_loop_count       (e2_loop_count[p]),
       .e1_mem              (e1_mem[p]),
+      .e1_mem_fault        (e1_mem_fault[p]),
       .e1_mem_kind         (e1_mem_kind[p]),
       .e1_mem_nonexcepting (e1_mem_nonexcepting[p]),
       .e1_mem_address      (e1_mem_address[p]),
@@ -455,7 +515,8 @@ module vdsp_exec
       .rf_media_write      (media_rf_write[p]),
       .rf_data_low         (int_rf_low[p]),
       .rf_data_high        (int_rf_high[p]),
-      .rf_media_data       (media_port_data[p])
+      .rf_media_data       (media_port_data[p]),
+      .rf_media_select     (media_port_select[p])
     );
   end
 
@@ -482,10 +543,10 @@ module vdsp_exec
       .kill_w            (kill_w),
       .pred_file         (pred_file),
       .bypass_result     (e2_result),
-      .bypass_wen        (e2_media_wen),
       .bypass_w_result   (w_result[3:2]),
       .lsu_w_data_bypass (lsu_w_data_bypass),
       .e1_write_media    (e1_write_media[p+2]),
+      .e1_media_wen      (e1_media_wen[p+2]),
       .e1_dest           (e1_dest[p+2]),
       .e1_late           (e1_late[p+2]),
       .e1_mac            (e1_mac[p]),
@@ -509,19 +570,25 @@ module vdsp_exec
   end
 
   // REGISTER FILE WRITES
-  // At most one integer-class media writer is in a bundle, so port 2 takes whichever
-  // integer pipe holds one.
-  logic media_port_pipe;
+  // At most one integer-class media writer is in a bundle, so port 2 ORs the two integer
+  // pipes, each gated by its own write flag.
+  logic [31:0] media_port;
 
   assign irf_write_enable = int_rf_write;
   assign irf_write_addr = w_dest[1:0];
   assign irf_write_low = int_rf_low;
   assign irf_write_high = int_rf_high;
 
-  assign media_port_pipe = w_media_wen[1];
+  always_comb begin
+    media_port = '0;
+    for (int p = 0; p < 2; p++) begin
+      media_port[31:16] = media_port[31:16] | ({16{media_port_select[p][1]}} & media_port_data[p][31:16]);
+      media_port[15:0] = media_port[15:0] | ({16{media_port_select[p][0]}} & media_port_data[p][15:0]);
+    end
+  end
   assign mrf_write_enable = {|media_rf_write, media_pipe_write};
-  assign mrf_write_addr = {w_dest[media_port_pipe], w_dest[3], w_dest[2]};
-  assign mrf_write_low = {media_port_data[media_port_pipe], media_pipe_low};
-  assign mrf_write_high = {media_port_data[media_port_pipe], media_pipe_high};
+  assign mrf_write_addr = {w_media_wen[1] ? w_dest[1] : w_dest[0], w_dest[3], w_dest[2]};
+  assign mrf_write_low = {media_port, media_pipe_low};
+  assign mrf_write_high = {media_port, media_pipe_high};
 
 endmodule

@@ -154,7 +154,6 @@ package vdsp_exec_pkg;
     logic        jal;
     logic        jalr;
     logic        loop;
-    logic        halt;
     logic        icinv;
     logic        pcmp;
     logic [2:0]  pd;
@@ -193,10 +192,13 @@ package vdsp_exec_pkg;
   } media_ctrl_t;
 
   // E1 OPERAND SELECTS
+  // One-hot, resolved in D with the predicates of the bundle then in E1. The D value is
+  // the register file or a bypass read in D.
   typedef struct packed {
     logic e2_i0;
     logic e2_i1;
     logic w_load;
+    logic d_value;
   } int_late_t;
 
   typedef struct packed {
@@ -207,6 +209,7 @@ package vdsp_exec_pkg;
     logic w_load;
     logic w_m0;
     logic w_m1;
+    logic d_value;
   } media_late_t;
 
   // PARALLEL-PREFIX ADDER

@@ -3,7 +3,6 @@ module vdsp_fetch (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
-  input  logic         stall,
   input  logic [31:0]  reset_vector,
   input  logic         dcache_ready,
 
@@ -16,7 +15,7 @@ module vdsp_fetch (
   output logic [23:0]  fb_seq,
   input  logic [3:0]   al_take,
 
-  // REDIRECT AND LOOP FROM E1
+  // REDIRECT AND LOOP, REGISTERED AT THE END OF E1
   input  logic         ex_redirect,
   input  logic [31:0]  ex_redirect_addr,
   input  logic [2:0]   ex_redirect_seq,
@@ -52,8 +51,8 @@ module vdsp_fetch (
   assign unused_offsets = {reset_vector[1:0], ex_redirect_addr[1:0], ex_loop_start[3:0]};
 
   // E1 REDIRECT
-  // The redirect is registered here and P fetches the target in the next cycle.
-  logic        redirect;
+  // Execute registers the redirect at the end of E1. P fetches the target in the cycle the
+  // redirect arrives, and the same cycle drops everything fetched behind the branch.
   logic        redirect_q;
   logic [29:0] redirect_addr_q;   // word address
   logic [2:0]  redirect_seq_q;
@@ -67,34 +66,24 @@ module vdsp_fetch (
   logic [27:0] loop_end_line;
   logic [27:0] loop_after_line;   // first line after the body
 
-  assign redirect = ex_redirect && !stall;
+  assign redirect_q       = ex_redirect;
+  assign redirect_addr_q  = ex_redirect_addr[31:2];
+  assign redirect_seq_q   = ex_redirect_seq;
+  assign redirect_set_q   = ex_loop_set;
+  assign redirect_clear_q = ex_loop_clear;
+  assign redirect_count_q = ex_loop_count;
+  assign redirect_start_q = ex_loop_start[31:4];
+  assign redirect_lines_q = ex_loop_lines;
 
-  // The redirect details are sampled every cycle and used only after a redirect, so the
-  // late redirect strobe itself reaches just a few flops.
+  // ICINV starts in the cycle its redirect is registered
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      redirect_q       <= 1'b0;
-      redirect_addr_q  <= 30'd0;
-      redirect_seq_q   <= 3'd0;
-      redirect_set_q   <= 1'b0;
-      redirect_clear_q <= 1'b0;
       redirect_next_q  <= 1'b0;
-      redirect_count_q <= 32'd0;
-      redirect_start_q <= 28'd0;
-      redirect_lines_q <= 8'd0;
       loop_start_line  <= 28'd0;
       loop_end_line    <= 28'd0;
       loop_after_line  <= 28'd0;
     end else begin
-      redirect_q       <= redirect;
-      redirect_addr_q  <= ex_redirect_addr[31:2];
-      redirect_seq_q   <= ex_redirect_seq;
-      redirect_set_q   <= ex_loop_set;
-      redirect_clear_q <= ex_loop_clear;
       redirect_next_q  <= icinv_start;
-      redirect_count_q <= ex_loop_count;
-      redirect_start_q <= ex_loop_start[31:4];
-      redirect_lines_q <= ex_loop_lines;
       if (redirect_q && redirect_set_q) begin
         loop_start_line <= redirect_start_q;
         loop_end_line   <= redirect_start_q + {20'd0, redirect_lines_q} - 28'd1;
@@ -136,8 +125,9 @@ module vdsp_fetch (
   logic [2:0]  f2_seq;
 
   // CANDIDATE LINE FOR P
-  // Each count is kept with its value less one and its zero and above-one flags, all formed
-  // from registers, so a wrap never chains two carry chains in one cycle.
+  // Each count is formed with its value less one and its zero and above-one flags, all
+  // straight from registers, so a wrap never chains two carry chains in one cycle. The adds
+  // sit on the kept prefix adder.
   logic [2:0]  branch_distance;
   logic [31:0] branch_remaining;
   logic [31:0] branch_less;
@@ -150,6 +140,8 @@ module vdsp_fetch (
   logic [27:0] target_line;
   logic        target_inside;
   logic        target_after_end;
+  logic        target_at_end;
+  logic        p_at_end;
   logic [27:0] cand_line;
   logic [1:0]  cand_offset;
   logic        cand_wrapped;
@@ -169,19 +161,59 @@ module vdsp_fetch (
 
   assign remaining_zero   = loop_remaining == 32'd0;
   assign remaining_one    = loop_remaining == 32'd1;
-  assign remaining_less   = loop_remaining - 32'd1;
-  assign count_less       = redirect_count_q - 32'd1;
   assign branch_distance  = loop_seq - redirect_seq_q;
-  assign branch_remaining = loop_remaining + {29'd0, branch_distance};
-  assign branch_less      = loop_remaining + {{29{branch_distance == 3'd0}}, branch_distance - 3'd1};
+
+  vdsp_prefix_adder #(.WIDTH(32)) u_remaining_less (
+    .a        (loop_remaining),
+    .b        (32'hFFFF_FFFF),
+    .carry_in (1'b0),
+    .sum      (remaining_less)
+  );
+
+  vdsp_prefix_adder #(.WIDTH(32)) u_count_less (
+    .a        (redirect_count_q),
+    .b        (32'hFFFF_FFFF),
+    .carry_in (1'b0),
+    .sum      (count_less)
+  );
+
+  vdsp_prefix_adder #(.WIDTH(32)) u_branch_remaining (
+    .a        (loop_remaining),
+    .b        ({29'd0, branch_distance}),
+    .carry_in (1'b0),
+    .sum      (branch_remaining)
+  );
+
+  vdsp_prefix_adder #(.WIDTH(32)) u_branch_less (
+    .a        (loop_remaining),
+    .b        ({{29{branch_distance == 3'd0}}, branch_distance - 3'd1}),
+    .carry_in (1'b0),
+    .sum      (branch_less)
+  );
+
   assign branch_active    = !remaining_zero || branch_distance != 3'd0;
   assign branch_more      = (!remaining_zero && !remaining_one) || (remaining_one && branch_distance != 3'd0) ||
                             (remaining_zero && branch_distance > 3'd1);
   assign target_line      = redirect_addr_q[29:2];
-  assign target_next_line = target_line + 28'd1;
-  assign p_next_line      = p_line + 28'd1;
+
+  vdsp_prefix_adder #(.WIDTH(28)) u_target_next (
+    .a        (target_line),
+    .b        (28'd0),
+    .carry_in (1'b1),
+    .sum      (target_next_line)
+  );
+
+  vdsp_prefix_adder #(.WIDTH(28)) u_p_next (
+    .a        (p_line),
+    .b        (28'd0),
+    .carry_in (1'b1),
+    .sum      (p_next_line)
+  );
+
   assign target_inside    = target_line >= loop_start_line && target_line <= loop_end_line;
   assign target_after_end = target_line == loop_after_line && redirect_addr_q[1:0] == 2'd0;
+  assign target_at_end    = target_line == loop_end_line;
+  assign p_at_end         = p_line == loop_end_line;
 
   always_comb begin
     cand_line      = p_line;
@@ -237,15 +269,16 @@ module vdsp_fetch (
     // A new loop reaches the loop registers one cycle late, so its first line is checked
     // against the registered redirect. A branch target equal to the end line lies inside the
     // body, which keeps the range compare off this path. The wrapped ICINV target is never
-    // issued in this cycle, so the plain target serves for it.
+    // issued in this cycle, so the plain target serves for it, and the line compares never
+    // wait for the count.
     if (redirect_q && redirect_set_q) begin
       cand_at_end = cand_active && redirect_lines_q == 8'd1;
       wrap_more   = cand_more;
     end else if (redirect_q && !redirect_clear_q) begin
-      cand_at_end = branch_active && target_line == loop_end_line;
+      cand_at_end = branch_active && target_at_end;
       wrap_more   = branch_more;
     end else begin
-      cand_at_end = cand_active && cand_line == loop_end_line;
+      cand_at_end = !redirect_q && !remaining_zero && p_at_end;
       wrap_more   = cand_more;
     end
     next_line      = redirect_q ? target_next_line : p_next_line;
@@ -282,13 +315,15 @@ module vdsp_fetch (
   assign committed  = {1'b0, fb_count} + (f1_valid ? 5'd4 : 5'd0) + (f2_valid ? 5'd4 : 5'd0);
   assign take_limit = 5'd4 + {2'b00, expected_take} + {1'b0, expected_take, 1'b0};
   assign throttle   = committed > take_limit;
-  assign issue      = started && !refill_wait && !icinv_wait && !drop_q && !(redirect_q && redirect_next_q) && !throttle;
+  // The buffer and lines in flight are dropped with a redirect, so the target is never throttled
+  assign issue      = started && !refill_wait && !icinv_wait
+                   && (redirect_q ? !redirect_next_q : !drop_q && !throttle);
   assign read_set = redirect_q ? redirect_addr_q[9:2] : p_line[7:0];
 
   // F2 DELIVERY
   // A line that does not fit the buffer is dropped and fetched again one cycle later. The
-  // late take count and redirect then reach only the valid flops of F1 and F2, never the
-  // P state or the macro address.
+  // late take count then reaches only the valid flops of F1 and F2, never the P state or
+  // the macro address.
   logic [3:0]  remain;
   logic [2:0]  line_ops;
   logic        f2_deliver;
@@ -299,11 +334,24 @@ module vdsp_fetch (
 
   assign remain       = fb_count - al_take;
   assign line_ops     = 3'd4 - {1'b0, f2_offset};
-  assign f2_deliver   = f2_valid && (f2_hit || f2_fault);
-  assign f2_miss      = f2_valid && !f2_hit && !f2_fault;
-  assign f2_write     = f2_deliver && !redirect && ({1'b0, remain} + {2'b00, line_ops} <= 5'd8);
-  assign f2_drop      = f2_deliver && !redirect && !f2_write;
+  assign f2_deliver   = f2_valid && !redirect_q && (f2_hit || f2_fault);
+  assign f2_miss      = f2_valid && !redirect_q && !f2_hit && !f2_fault;
+  assign f2_write     = f2_deliver && ({1'b0, remain} + {2'b00, line_ops} <= 5'd8);
+  assign f2_drop      = f2_deliver && !f2_write;
   assign refill_start = f2_miss;
+
+  // A line fetched again restores the count of its own loop pass
+  logic [2:0]  restore_distance;
+  logic [31:0] restore_remaining;
+
+  assign restore_distance = loop_seq - (f2_miss ? f2_seq : drop_seq);
+
+  vdsp_prefix_adder #(.WIDTH(32)) u_restore (
+    .a        (loop_remaining),
+    .b        ({29'd0, restore_distance}),
+    .carry_in (1'b0),
+    .sum      (restore_remaining)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,7 +367,7 @@ module vdsp_fetch (
       expected_take  <= 3'd4;
     end else begin
       ev_imiss      <= refill_start;
-      if (redirect)
+      if (redirect_q)
         expected_take <= 3'd4;
       else if (fb_count != 4'd0)
         expected_take <= al_take[2:0];
@@ -344,13 +392,13 @@ module vdsp_fetch (
         p_line         <= f2_line;
         p_offset       <= f2_offset;
         p_wrapped      <= f2_wrapped;
-        loop_remaining <= loop_remaining + {29'd0, loop_seq - f2_seq};
+        loop_remaining <= restore_remaining;
         loop_seq       <= f2_seq;
-      end else if (drop_q) begin
+      end else if (drop_q && !redirect_q) begin
         p_line         <= drop_line;
         p_offset       <= drop_offset;
         p_wrapped      <= drop_wrapped;
-        loop_remaining <= loop_remaining + {29'd0, loop_seq - drop_seq};
+        loop_remaining <= restore_remaining;
         loop_seq       <= drop_seq;
       end else if (issue) begin
         p_line         <= next_line;
@@ -400,13 +448,13 @@ module vdsp_fetch (
       f2_last    <= 1'b0;
       f2_seq     <= 3'd0;
     end else begin
-      f1_valid   <= issue && !redirect && !f2_miss && !f2_drop;
+      f1_valid   <= issue && !f2_miss && !f2_drop;
       f1_line    <= cand_line;
       f1_offset  <= cand_offset;
       f1_wrapped <= cand_wrapped;
       f1_last    <= cand_at_end;
       f1_seq     <= cand_seq;
-      f2_valid   <= f1_valid && !redirect && !f2_miss && !f2_drop;
+      f2_valid   <= f1_valid && !redirect_q && !f2_miss && !f2_drop;
       f2_line    <= f1_line;
       f2_offset  <= f1_offset;
       f2_wrapped <= f1_wrapped;
@@ -497,7 +545,7 @@ module vdsp_fetch (
   end
 
   always_comb begin
-    next_count = redirect ? 4'd0 : remain + (f2_write ? {1'b0, line_ops} : 4'd0);
+    next_count = redirect_q ? 4'd0 : remain + (f2_write ? {1'b0, line_ops} : 4'd0);
 
     for (int slot = 0; slot < 8; slot++) begin
       next_op[slot]      = merged_op[slot];
@@ -528,7 +576,7 @@ module vdsp_fetch (
     // The take count only selects between sums formed from registers
     take_sum = {1'b0, fb_addr[3:2]} + al_take[2:0];
     jump_step = al_take[1:0] - jump_index;
-    if (redirect || (remain == 4'd0 && !f2_write))
+    if (redirect_q || (remain == 4'd0 && !f2_write))
       next_addr = fb_addr;
     else if (remain == 4'd0)
       next_addr = {f2_line, f2_offset, 2'b00};

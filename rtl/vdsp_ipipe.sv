@@ -9,6 +9,7 @@ module vdsp_ipipe
 
   // ISSUE
   input  logic             issue,
+  input  logic             capture,           // load E1, also for a bundle a load fault then drops
   input  int_ctrl_t        d_ctrl,
   input  logic [31:0]      d_a,
   input  logic [31:0]      d_b,
@@ -19,12 +20,12 @@ module vdsp_ipipe
   input  logic             kill_e1,
   input  logic             kill_e2,
   input  logic             kill_w,
+  input  logic             squash,            // the E1 bundle entered behind a redirect or fault
   input  logic [7:0]       pred_file,
   input  logic [1:0]       status_flags,
 
   // E1 OPERAND SOURCES
   input  logic [1:0][31:0] bypass_result,   // E2 results of I0 and I1
-  input  logic [1:0]       bypass_wen,
   input  logic [31:0]      lsu_w_data,        // load result copies: integer file,
   input  logic [31:0]      lsu_w_data_media,  // media file,
   input  logic [31:0]      lsu_w_data_bypass, // bypass
@@ -34,20 +35,23 @@ module vdsp_ipipe
   // E1 STATE
   output logic             e1_write_int,
   output logic             e1_write_media,
+  output logic             e1_int_wen,        // with the predicate
+  output logic             e1_media_wen,
   output logic [4:0]       e1_dest,
   output logic             e1_late,
   output logic             e1_nx_load,
 
   // E1 RESULTS
-  output logic             e1_active_halt,
-  output logic             e1_redirect,
-  output logic [31:0]      e1_redirect_addr,
-  output logic             e1_loop_set,
-  output logic             e1_loop_clear,
-  output logic [31:0]      e1_loop_start,
-  output logic [7:0]       e1_loop_lines,
-  output logic [31:0]      e1_loop_count,
+  output logic             e1_control,        // may redirect, before its predicate and compare
+  output logic             e2_redirect,       // registered at the end of E1
+  output logic [31:0]      e2_redirect_addr,
+  output logic             e2_loop_set,
+  output logic             e2_loop_clear,
+  output logic [31:0]      e2_loop_start,
+  output logic [7:0]       e2_loop_lines,
+  output logic [31:0]      e2_loop_count,
   output logic             e1_mem,
+  output logic             e1_mem_fault,      // misaligned excepting access
   output logic [3:0]       e1_mem_kind,
   output logic             e1_mem_nonexcepting,
   output logic [31:0]      e1_mem_address,
@@ -80,7 +84,8 @@ module vdsp_ipipe
   output logic             rf_media_write,
   output logic [31:0]      rf_data_low,      // integer registers 0 to 15
   output logic [31:0]      rf_data_high,     // integer registers 16 to 31
-  output logic [31:0]      rf_media_data     // media file load port
+  output logic [31:0]      rf_media_data,    // media file load port
+  output logic [1:0]       rf_media_select   // copies of w_media_wen, one per 16 bits
 );
 
   // E1 REGISTERS
@@ -92,14 +97,17 @@ module vdsp_ipipe
   int_late_t   late_b;
   logic        e1_clk;
 
-  (* keep *) logic shift_left_copy0;         // operand reversal
-  (* keep *) logic shift_left_copy1;         // result reversal
-  (* keep *) logic jump_register_copy0;      // redirect address select
+  (* keep *) logic shift_left_copy0;         // operand reversal, low half
+  (* keep *) logic shift_left_copy1;         // operand reversal, high half
+  (* keep *) logic shift_left_copy2;         // result reversal, low half
+  (* keep *) logic shift_left_copy3;         // result reversal, high half
+  (* keep *) logic jump_register_copy0;      // redirect address select, low half
+  (* keep *) logic jump_register_copy1;      // redirect address select, high half
   (* keep *) logic stream_high_copy0;        // stream word select
 
   vdsp_clock_gate u_e1_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (capture),
     .test_enable (scan_mode),
     .gated_clk   (e1_clk)
   );
@@ -129,7 +137,19 @@ module vdsp_ipipe
   end
 
   (* keep *) always_ff @(posedge e1_clk) begin
+    shift_left_copy2 <= d_ctrl.alu.alu_sll;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    shift_left_copy3 <= d_ctrl.alu.alu_sll;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
     jump_register_copy0 <= d_ctrl.jalr;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    jump_register_copy1 <= d_ctrl.jalr;
   end
 
   (* keep *) always_ff @(posedge e1_clk) begin
@@ -137,34 +157,19 @@ module vdsp_ipipe
   end
 
   // OPERAND BYPASS FROM E2 AND W
-  // The resolved selects are kept as nets, so the select and write-enable flops each drive a
-  // few gates and the 32-bit fanout hangs on a combinational net.
-  function automatic logic [3:0] late_pick(int_late_t sel, logic [1:0] wen);
-    logic [3:0] pick;
-    pick[0] = sel.e2_i1 && wen[1];
-    pick[1] = sel.e2_i0 && wen[0] && !pick[0];
-    pick[2] = sel.w_load && !pick[0] && !pick[1];
-    pick[3] = !pick[0] && !pick[1] && !pick[2];
-    return pick;
-  endfunction
-
-  function automatic logic [31:0] late_value(logic [3:0] pick, logic [31:0] captured, logic [1:0][31:0] e2_value,
+  function automatic logic [31:0] late_value(int_late_t sel, logic [31:0] captured, logic [1:0][31:0] e2_value,
                                              logic [31:0] load_value);
-    return ({32{pick[0]}} & e2_value[1])
-         | ({32{pick[1]}} & e2_value[0])
-         | ({32{pick[2]}} & load_value)
-         | ({32{pick[3]}} & captured);
+    return ({32{sel.e2_i1}} & e2_value[1])
+         | ({32{sel.e2_i0}} & e2_value[0])
+         | ({32{sel.w_load}} & load_value)
+         | ({32{sel.d_value}} & captured);
   endfunction
 
-  (* keep *) logic [3:0] pick_a;
-  (* keep *) logic [3:0] pick_b;
   logic [31:0] a;
   logic [31:0] b;
 
-  assign pick_a = late_pick(late_a, bypass_wen);
-  assign pick_b = late_pick(late_b, bypass_wen);
-  assign a = late_value(pick_a, e1_a, bypass_result, lsu_w_data_bypass);
-  assign b = late_value(pick_b, e1_b, bypass_result, lsu_w_data_bypass);
+  assign a = late_value(late_a, e1_a, bypass_result, lsu_w_data_bypass);
+  assign b = late_value(late_b, e1_b, bypass_result, lsu_w_data_bypass);
 
   // PREDICATE
   logic active;
@@ -178,22 +183,47 @@ module vdsp_ipipe
   logic        equal;
   logic        less;
   logic        less_unsigned;
+  logic [31:0] reversed_a;
+  logic [31:0] reversed_out;
   logic [31:0] shift_in;
   logic [31:0] shift_out;
   logic [31:0] shifted;
   logic [31:0] alu_result;
 
+  // Only the borrow of the compare is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign alu_a = ctrl.a_zero ? 32'd0 : a;
   assign alu_b = ctrl.b_imm ? ctrl.imm : b;
-  assign sum = 32'(prefix_add({8'd0, alu_a}, {8'd0, ctrl.alu.alu_sub ? ~alu_b : alu_b}, ctrl.alu.alu_sub));
+
+  vdsp_prefix_adder #(.WIDTH(32)) u_sum_adder (
+    .a        (alu_a),
+    .b        (ctrl.alu.alu_sub ? ~alu_b : alu_b),
+    .carry_in (ctrl.alu.alu_sub),
+    .sum      (sum)
+  );
+
+  vdsp_prefix_adder #(.WIDTH(33)) u_compare_adder (
+    .a        ({1'b0, alu_a}),
+    .b        ({1'b0, ~alu_b}),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
+
   assign equal = (alu_a == alu_b);
-  assign less_unsigned = !1'(prefix_add({8'd0, alu_a}, {8'd0, ~alu_b}, 1'b1) >> 32);
+  assign less_unsigned = !difference[32];
   assign less = less_unsigned ^ alu_a[31] ^ alu_b[31];
 
   // Left shifts run through the right shifter with the bits reversed
-  assign shift_in = shift_left_copy0 ? {<<{alu_a}} : alu_a;
+  assign reversed_a = {<<{alu_a}};
+  assign reversed_out = {<<{shift_out}};
+  assign shift_in[15:0] = shift_left_copy0 ? reversed_a[15:0] : alu_a[15:0];
+  assign shift_in[31:16] = shift_left_copy1 ? reversed_a[31:16] : alu_a[31:16];
   assign shift_out = (shift_in >> alu_b[4:0]) | ({32{ctrl.alu.alu_sra && alu_a[31]}} & ~(32'hFFFF_FFFF >> alu_b[4:0]));
-  assign shifted = shift_left_copy1 ? {<<{shift_out}} : shift_out;
+  assign shifted[15:0] = shift_left_copy2 ? reversed_out[15:0] : shift_out[15:0];
+  assign shifted[31:16] = shift_left_copy3 ? reversed_out[31:16] : shift_out[31:16];
 
   assign alu_result = ({32{ctrl.alu.alu_add || ctrl.alu.alu_sub}} & sum)
                     | ({32{ctrl.alu.alu_slt}} & {31'd0, less})
@@ -219,6 +249,11 @@ module vdsp_ipipe
   logic        condition;
   logic [31:0] address;
   logic        count_zero;
+  logic        e1_redirect;
+  logic [31:0] e1_redirect_addr;
+  logic        e1_loop_set;
+  logic        e1_loop_clear;
+  logic        redirect_take;
 
   always_comb begin
     case (ctrl.cond)
@@ -232,28 +267,64 @@ module vdsp_ipipe
     endcase
   end
 
-  assign address = 32'(prefix_add({8'd0, a}, {8'd0, ctrl.imm}, 1'b0));
+  vdsp_prefix_adder #(.WIDTH(32)) u_address_adder (
+    .a        (a),
+    .b        (ctrl.imm),
+    .carry_in (1'b0),
+    .sum      (address)
+  );
+
   assign count_zero = (a == 32'd0);
 
   assign e1_redirect = active && ((ctrl.branch && condition) || ctrl.jal || ctrl.jalr || ctrl.loop || ctrl.icinv);
-  always_comb begin
-    e1_redirect_addr = ctrl.target;
-    if (jump_register_copy0) begin
-      e1_redirect_addr = {address[31:2], 2'b00};
-    end else if (ctrl.loop && count_zero) begin
-      e1_redirect_addr = ctrl.link;
-    end
-  end
+  logic [31:0] loop_target;
+
+  assign loop_target = (ctrl.loop && count_zero) ? ctrl.link : ctrl.target;
+  assign e1_redirect_addr[31:16] = jump_register_copy1 ? address[31:16] : loop_target[31:16];
+  assign e1_redirect_addr[15:0] = jump_register_copy0 ? {address[15:2], 2'b00} : loop_target[15:0];
 
   assign e1_loop_set = active && ctrl.loop && !count_zero;
   assign e1_loop_clear = active && ctrl.loop && count_zero;
-  assign e1_loop_start = ctrl.target;
-  assign e1_loop_lines = ctrl.imm[7:0];
-  assign e1_loop_count = a;
-  assign e1_active_halt = active && ctrl.halt;
+  assign e1_control = e1_valid && (ctrl.branch || ctrl.jal || ctrl.jalr || ctrl.loop || ctrl.icinv);
+
+  // The redirect is registered here, beside the compare, and execute merges the two pipes
+  // from registers.
+  assign redirect_take = e1_redirect && !squash && !stall && !kill_e2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e2_redirect <= 1'b0;
+      e2_loop_set <= 1'b0;
+      e2_loop_clear <= 1'b0;
+    end else begin
+      e2_redirect <= redirect_take;
+      e2_loop_set <= redirect_take && e1_loop_set;
+      e2_loop_clear <= redirect_take && e1_loop_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_redirect_addr <= e1_redirect_addr;
+    e2_loop_start <= ctrl.target;
+    e2_loop_lines <= ctrl.imm[7:0];
+    e2_loop_count <= a;
+  end
 
   // MEMORY, STREAM, COMPARE AND STATUS
   assign e1_mem = active && ctrl.mem;
+
+  // The LSU makes the same alignment check. It is repeated here so the fault kill of E1
+  // does not wait for a round trip to the LSU.
+  logic access_half;
+  logic access_word;
+  logic excepting;
+
+  assign access_half = (ctrl.mem_op == MEM_LH) || (ctrl.mem_op == MEM_LHU) || (ctrl.mem_op == MEM_SH);
+  assign access_word = (ctrl.mem_op == MEM_LW) || (ctrl.mem_op == MEM_MLW) || (ctrl.mem_op == MEM_SW)
+                    || (ctrl.mem_op == MEM_MSW);
+  assign excepting = (ctrl.mem_op >= MEM_SB) ? (ctrl.mem_op <= MEM_MSW) : !ctrl.mem_nx;
+  assign e1_mem_fault = active && ctrl.mem && excepting
+                     && ((access_half && address[0]) || (access_word && (address[1:0] != 2'd0)));
   assign e1_mem_kind = ctrl.mem_op;
   assign e1_mem_nonexcepting = ctrl.mem_nx;
   assign e1_mem_address = address;
@@ -277,6 +348,8 @@ module vdsp_ipipe
 
   assign e1_write_int = e1_valid && ctrl.write_int;
   assign e1_write_media = e1_valid && ctrl.write_media;
+  assign e1_int_wen = active && ctrl.write_int;
+  assign e1_media_wen = active && ctrl.write_media;
   assign e1_dest = ctrl.dest;
   assign e1_late = ctrl.late;
   assign e1_nx_load = e1_valid && ctrl.nx_load;
@@ -426,6 +499,28 @@ module vdsp_ipipe
   (* keep *) always_ff @(posedge w_clk) begin
     w_late_copy7 <= e3_late;
   end
+
+  // The media port select leaves the pipe in two copies, one per 16 bits of the port
+  (* keep *) logic w_media_copy0;
+  (* keep *) logic w_media_copy1;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_media_copy0 <= 1'b0;
+    end else if (!stall) begin
+      w_media_copy0 <= e3_media_wen && !kill_e2;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_media_copy1 <= 1'b0;
+    end else if (!stall) begin
+      w_media_copy1 <= e3_media_wen && !kill_e2;
+    end
+  end
+
+  assign rf_media_select = {w_media_copy1, w_media_copy0};
 
   function automatic logic [31:0] load_pick(logic late_high, logic late_low, logic [31:0] value, logic [31:0] load);
     return {late_high ? load[31:16] : value[31:16], late_low ? load[15:0] : value[15:0]};

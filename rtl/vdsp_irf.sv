@@ -5,7 +5,7 @@ module vdsp_irf (
   input  logic             scan_mode,
 
   // READ
-  input  logic [3:0][4:0]  read_addr,
+  input  logic [3:0][31:1] read_select,     // one-hot, none for x0
   output logic [3:0][31:0] read_data,
 
   // WRITE (port 1 wins)
@@ -54,7 +54,7 @@ module vdsp_irf (
     for (int port = 0; port < 4; port++) begin
       read_data[port] = '0;
       for (int r = 1; r < 32; r++) begin
-        read_data[port] = read_data[port] | ({32{read_addr[port] == 5'(r)}} & x[r]);
+        read_data[port] = read_data[port] | ({32{read_select[port][r]}} & x[r]);
       end
     end
   end

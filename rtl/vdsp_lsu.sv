@@ -13,15 +13,15 @@ module vdsp_lsu (
   input  logic [31:0]  e1_mem_wdata,
 
   // TO EXECUTE
-  output logic         stall,
-  output logic         lsu_e1_fault,
+  output logic         stall_counters,     // copies of the global stall for the far loads
+  output logic         stall_execute,
   output logic [31:0]  lsu_w_data,
   output logic [31:0]  lsu_w_data_media,   // copy for the media file
   output logic [31:0]  lsu_w_data_bypass,  // copy for the bypass network
-  output logic         lsu_w_fault,
+  output logic         lsu_w_fault,        // execute qualifies it with its stall copy
   output logic         lsu_w_nx,
   output logic         lsu_write_error,
-  output logic         lsu_hold_store,
+  output logic         lsu_hold_store,     // without a store in E1, which D adds itself
   output logic         ev_dmiss,
   output logic         dcache_ready,
 
@@ -53,6 +53,8 @@ module vdsp_lsu (
   localparam logic [1:0] KIND_DCWBI = 2'd2;
   localparam logic [1:0] KIND_ICINV = 2'd3;
 
+  logic stall;                      // the global stall register in the D-cache
+
   // LOAD ALIGN
   function automatic logic [31:0] align_load(input logic [63:0] line, input logic [2:0] offset,
                                              input logic [3:0] op);
@@ -80,6 +82,7 @@ module vdsp_lsu (
   logic        e1_word;
   logic        e1_misaligned;
   logic        e1_nx;
+  logic        e1_fault;
   logic        e1_take;
   logic        e1_skip;         // non-excepting misaligned load, no access
   logic        e1_tag_read;
@@ -96,8 +99,8 @@ module vdsp_lsu (
   assign e1_word       = e1_mem_op == 4'd2 || e1_mem_op == 4'd5 || e1_mem_op == 4'd8 || e1_mem_op == 4'd9;
   assign e1_misaligned = (e1_half && e1_mem_addr[0]) || (e1_word && e1_mem_addr[1:0] != 2'd0);
   assign e1_nx         = e1_load && e1_mem_nx;
-  assign lsu_e1_fault  = e1_mem_valid && (e1_load || e1_store) && e1_misaligned && !e1_nx;
-  assign e1_take       = e1_mem_valid && !stall && !kill && !lsu_e1_fault && e1_mem_op <= 4'd11;
+  assign e1_fault      = e1_mem_valid && (e1_load || e1_store) && e1_misaligned && !e1_nx;
+  assign e1_take       = e1_mem_valid && !stall && !kill && !e1_fault && e1_mem_op <= 4'd11;
   assign e1_skip       = e1_nx && e1_misaligned;
   assign icinv_start   = e1_take && e1_icinv;
 
@@ -378,9 +381,9 @@ module vdsp_lsu (
   end
 
   assign lsu_w_data  = w_result;
-  assign lsu_w_fault = w_load && w_fault && !stall;
+  assign lsu_w_fault = w_load && w_fault;
   assign lsu_w_nx    = w_load && w_nx && !stall;
-  assign kill        = lsu_w_fault;
+  assign kill        = lsu_w_fault && !stall;
 
   // WRITE QUEUE
   logic [28:0] queue_addr [4];
@@ -419,8 +422,10 @@ module vdsp_lsu (
     end
   end
 
+  // The free entry at the tail is written in every cycle the queue has room, so the late
+  // push decision only moves the tail. A full queue never takes a push.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (queue_count != 3'd4) begin
       queue_addr[queue_tail] <= push_addr;
       queue_data[queue_tail] <= push_data;
       queue_strb[queue_tail] <= push_strb;
@@ -435,15 +440,16 @@ module vdsp_lsu (
   // STORE HOLD
   // Outside copy-back a drain shares the tag-only cycle of the next store, so one store in
   // flight ahead of D is enough. A copy-back drain that sets the dirty bit needs a cycle with
-  // no access at all, which only a held store guarantees.
+  // no access at all, which only a held store guarantees. A store in E1 always holds the next
+  // one, so D adds that case from its own E1 state and the hold here comes from registers.
   logic [1:0] stores_ahead;
   logic [2:0] queue_free;
   logic       buffer_hold;
   logic       queue_hold;
 
-  assign stores_ahead = {1'b0, e1_mem_valid && e1_store} + {1'b0, e2_valid && e2_store} + {1'b0, e3_valid && e3_store};
+  assign stores_ahead = {1'b0, e2_valid && e2_store} + {1'b0, e3_valid && e3_store};
   assign queue_free   = 3'd4 - queue_count;
-  assign buffer_hold  = (e1_mem_valid && e1_store) || (e2_valid && e2_store) ||
+  assign buffer_hold  = (e2_valid && e2_store) ||
                         (cfg_copy_back && ((e3_valid && e3_store) || (sb_valid && sb_needs_tag)));
   assign queue_hold   = !cfg_copy_back && queue_free <= {1'b0, stores_ahead};
   assign lsu_hold_store = buffer_hold || queue_hold;
@@ -477,6 +483,8 @@ module vdsp_lsu (
     .e2_access    (e2_access),
     .e2_set       (e2_addr[10:3]),
     .stall        (stall),
+    .stall_counters (stall_counters),
+    .stall_execute  (stall_execute),
     .ready        (dcache_ready),
     .fill_valid   (fill_valid),
     .lines_changed(lines_changed),

@@ -24,12 +24,12 @@ module vdsp_mpipe
 
   // E1 OPERAND SOURCES
   input  logic [3:0][31:0] bypass_result,     // E2 results of I0, I1, M0, M1
-  input  logic [3:0]       bypass_wen,
   input  logic [1:0][31:0] bypass_w_result,   // W results of M0, M1
   input  logic [31:0]      lsu_w_data_bypass,
 
   // E1 STATE AND RESULTS
   output logic             e1_write_media,
+  output logic             e1_media_wen,      // with the predicate
   output logic [4:0]       e1_dest,
   output logic             e1_late,
   output logic             e1_mac,
@@ -102,48 +102,23 @@ module vdsp_mpipe
   end
 
   // OPERAND BYPASS FROM E2 AND W
-  // The resolved selects are kept as nets, so the select and write-enable flops each drive a
-  // few gates and the 32-bit fanout hangs on a combinational net.
-  function automatic logic [7:0] late_pick(media_late_t sel, logic [3:0] wen);
-    logic [7:0] pick;
-    logic       taken;
-    pick[0] = sel.e2_i1 && wen[1];
-    pick[1] = sel.e2_i0 && wen[0];
-    pick[2] = sel.e2_m1 && wen[3];
-    pick[3] = sel.e2_m0 && wen[2];
-    pick[4] = sel.w_load;
-    pick[5] = sel.w_m1;
-    pick[6] = sel.w_m0;
-    taken = 1'b0;
-    for (int k = 0; k < 7; k++) begin
-      pick[k] = pick[k] && !taken;
-      taken = taken || pick[k];
-    end
-    pick[7] = !taken;
-    return pick;
-  endfunction
-
-  function automatic logic [31:0] late_value(logic [7:0] pick, logic [31:0] captured, logic [3:0][31:0] e2_value,
+  function automatic logic [31:0] late_value(media_late_t sel, logic [31:0] captured, logic [3:0][31:0] e2_value,
                                              logic [1:0][31:0] w_value, logic [31:0] load_value);
-    return ({32{pick[0]}} & e2_value[1])
-         | ({32{pick[1]}} & e2_value[0])
-         | ({32{pick[2]}} & e2_value[3])
-         | ({32{pick[3]}} & e2_value[2])
-         | ({32{pick[4]}} & load_value)
-         | ({32{pick[5]}} & w_value[1])
-         | ({32{pick[6]}} & w_value[0])
-         | ({32{pick[7]}} & captured);
+    return ({32{sel.e2_i1}} & e2_value[1])
+         | ({32{sel.e2_i0}} & e2_value[0])
+         | ({32{sel.e2_m1}} & e2_value[3])
+         | ({32{sel.e2_m0}} & e2_value[2])
+         | ({32{sel.w_load}} & load_value)
+         | ({32{sel.w_m1}} & w_value[1])
+         | ({32{sel.w_m0}} & w_value[0])
+         | ({32{sel.d_value}} & captured);
   endfunction
 
-  (* keep *) logic [7:0] pick_a;
-  (* keep *) logic [7:0] pick_b;
   logic [31:0] a;
   logic [31:0] b;
 
-  assign pick_a = late_pick(late_a, bypass_wen);
-  assign pick_b = late_pick(late_b, bypass_wen);
-  assign a = late_value(pick_a, e1_a, bypass_result, bypass_w_result, lsu_w_data_bypass);
-  assign b = late_value(pick_b, e1_b, bypass_result, bypass_w_result, lsu_w_data_bypass);
+  assign a = late_value(late_a, e1_a, bypass_result, bypass_w_result, lsu_w_data_bypass);
+  assign b = late_value(late_b, e1_b, bypass_result, bypass_w_result, lsu_w_data_bypass);
 
   // PREDICATE
   logic active;
@@ -158,22 +133,29 @@ module vdsp_mpipe
   assign amount[0] = ctrl.shift;
   assign amount[1] = shift_copy1;
 
+  logic [1:0][15:0] lane_sum;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_adder
+    vdsp_prefix_adder #(.WIDTH(16)) u_adder (
+      .a        (a[16*lane +: 16]),
+      .b        (ctrl.sub ? ~b[16*lane +: 16] : b[16*lane +: 16]),
+      .carry_in (ctrl.sub),
+      .sum      (lane_sum[lane])
+    );
+  end
+
   always_comb begin
     simd_result = '0;
     for (int lane = 0; lane < 2; lane++) begin
       logic [15:0] x;
-      logic [15:0] y;
-      logic [15:0] sum;
       logic [15:0] shift_in;
       logic [15:0] shift_out;
       logic [15:0] shifted;
       x = a[16*lane +: 16];
-      y = b[16*lane +: 16];
-      sum = 16'(prefix_add({24'd0, x}, {24'd0, ctrl.sub ? ~y : y}, ctrl.sub));
       shift_in = shift_left_copy0 ? {<<{x}} : x;
       shift_out = (shift_in >> amount[lane]) | ({16{ctrl.sra && x[15]}} & ~(16'hFFFF >> amount[lane]));
       shifted = shift_left_copy1 ? {<<{shift_out}} : shift_out;
-      simd_result[16*lane +: 16] = ({16{ctrl.add || ctrl.sub}} & sum)
+      simd_result[16*lane +: 16] = ({16{ctrl.add || ctrl.sub}} & lane_sum[lane])
                                  | ({16{ctrl.sll || ctrl.srl || ctrl.sra}} & shifted)
                                  | ({16{ctrl.move}} & x);
     end
@@ -252,6 +234,7 @@ module vdsp_mpipe
 
   // E1 OUTPUTS
   assign e1_write_media = e1_valid && ctrl.write_media;
+  assign e1_media_wen = active && ctrl.write_media;
   assign e1_dest = ctrl.dest;
   assign e1_late = ctrl.late;
   assign e1_mac = active && ctrl.mac;
@@ -259,15 +242,13 @@ module vdsp_mpipe
   assign e1_spush_data = {b, a};
 
   // E2 REGISTERS
-  // The accumulator select comes in one copy per lane half, the MAC mask in one copy per
-  // lane half for each of the two product vectors.
+  // The accumulator select and the extract shift come in one copy per lane half, the MAC
+  // mask in one copy per lane half for each of the two product vectors.
   logic             e2_load;
   logic             e2_clk;
   logic             e2_acc_write;
   logic [1:0][39:0] e2_sum;
   logic [1:0][39:0] e2_carry;
-  logic [5:0]       e2_extract;
-  logic [1:0]       e2_acc;
 
   (* keep *) logic [3:0] e2_select_copy0;
   (* keep *) logic [3:0] e2_select_copy1;
@@ -281,13 +262,18 @@ module vdsp_mpipe
   (* keep *) logic       e2_mac_copy5;
   (* keep *) logic       e2_mac_copy6;
   (* keep *) logic       e2_mac_copy7;
+  (* keep *) logic [5:0] e2_shift_copy0;
+  (* keep *) logic [5:0] e2_shift_copy1;
+  (* keep *) logic [5:0] e2_shift_copy2;
+  (* keep *) logic [5:0] e2_shift_copy3;
 
   logic [3:0] acc_onehot;
   logic [3:0] read_onehot;
   logic [3:0] e2_write_select;
 
+  // An EXT reads its accumulator in E2 through the MAC's read multiplexer
   assign acc_onehot = 4'b0001 << ctrl.acc;
-  assign read_onehot = ctrl.mac ? acc_onehot : 4'b0000;
+  assign read_onehot = (ctrl.mac || ctrl.ext) ? acc_onehot : 4'b0000;
   assign e2_load = active && !kill_e1 && !stall && (ctrl.write_media || ctrl.mac || ctrl.aclr || ctrl.ext);
 
   vdsp_clock_gate u_e2_gate (
@@ -313,9 +299,23 @@ module vdsp_mpipe
     e2_result <= simd_result;
     e2_sum <= product_sum;
     e2_carry <= product_carry;
-    e2_extract <= ctrl.extract;
-    e2_acc <= ctrl.acc;
     e2_write_select <= acc_onehot;
+  end
+
+  (* keep *) always_ff @(posedge e2_clk) begin
+    e2_shift_copy0 <= ctrl.extract;
+  end
+
+  (* keep *) always_ff @(posedge e2_clk) begin
+    e2_shift_copy1 <= ctrl.extract;
+  end
+
+  (* keep *) always_ff @(posedge e2_clk) begin
+    e2_shift_copy2 <= ctrl.extract;
+  end
+
+  (* keep *) always_ff @(posedge e2_clk) begin
+    e2_shift_copy3 <= ctrl.extract;
   end
 
   // Each copy sits in its own kept block, so synthesis does not merge them.
@@ -358,7 +358,10 @@ module vdsp_mpipe
   // ACCUMULATE
   // ACLR reads no accumulator and masks the product, so the adder returns zero.
   logic [3:0][1:0][39:0] acc;
+  logic [1:0][39:0]      acc_read;
   logic [1:0][39:0]      acc_next;
+  logic [1:0][39:0]      acc_sum;
+  logic [1:0][39:0]      acc_carry;
 
   always_comb begin
     logic [3:0] select [4];
@@ -392,8 +395,19 @@ module vdsp_mpipe
         c[bit_index] = mac_carry[half] & e2_carry[lane][bit_index];
       end
       pair = csa(current, s, c);
-      acc_next[lane] = 40'(prefix_add(pair[39:0], pair[79:40], 1'b0));
+      acc_read[lane] = current;
+      acc_sum[lane] = pair[39:0];
+      acc_carry[lane] = pair[79:40];
     end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_acc_adder
+    vdsp_prefix_adder #(.WIDTH(40)) u_adder (
+      .a        (acc_sum[lane]),
+      .b        (acc_carry[lane]),
+      .carry_in (1'b0),
+      .sum      (acc_next[lane])
+    );
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_acc
@@ -418,24 +432,40 @@ module vdsp_mpipe
     assign acc[k] = value;
   end
 
+  // EXTRACT SHIFT
+  // An EXT shifts its accumulator in E2, right after the read, and E3 rounds and saturates.
+  // {v, 0} shifted right by sh gives floor(v / 2^sh) above the guard bit and the rounding
+  // bit (bit sh-1 of v) in it, so rounding half up is one increment.
+  logic [1:0][40:0] extract_shifted;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_extract_shift
+    always_comb begin
+      logic [5:0]  shift [2];
+      logic [40:0] stage [7];
+      shift[0] = (lane == 0) ? e2_shift_copy0 : e2_shift_copy2;
+      shift[1] = (lane == 0) ? e2_shift_copy1 : e2_shift_copy3;
+      stage[0] = {acc_read[lane], 1'b0};
+      for (int level = 0; level < 6; level++) begin
+        for (int bit_index = 0; bit_index < 41; bit_index++) begin
+          logic half;
+          half = (bit_index > 20);
+          if (bit_index + (1 << level) < 41) begin
+            stage[level+1][bit_index] = shift[half][level] ? stage[level][bit_index + (1 << level)] : stage[level][bit_index];
+          end else begin
+            stage[level+1][bit_index] = shift[half][level] ? acc_read[lane][39] : stage[level][bit_index];
+          end
+        end
+      end
+      extract_shifted[lane] = stage[6];
+    end
+  end
+
   // E3 REGISTERS
-  // The extract shift and accumulator select come in one copy per lane half.
-  logic e3_load;
-  logic e3_clk;
-  logic e3_extract;
+  logic             e3_load;
+  logic             e3_clk;
+  logic             e3_extract;
+  logic [1:0][40:0] e3_shifted;
 
-  (* keep *) logic [5:0] e3_shift_copy0;
-  (* keep *) logic [5:0] e3_shift_copy1;
-  (* keep *) logic [5:0] e3_shift_copy2;
-  (* keep *) logic [5:0] e3_shift_copy3;
-  (* keep *) logic [3:0] e3_select_copy0;
-  (* keep *) logic [3:0] e3_select_copy1;
-  (* keep *) logic [3:0] e3_select_copy2;
-  (* keep *) logic [3:0] e3_select_copy3;
-
-  logic [3:0] e2_acc_onehot;
-
-  assign e2_acc_onehot = 4'b0001 << e2_acc;
   assign e3_load = e2_media_wen && !kill_e2 && !stall;
 
   vdsp_clock_gate u_e3_gate (
@@ -458,82 +488,35 @@ module vdsp_mpipe
     e3_late <= e2_late;
     e3_result <= e2_result;
     e3_extract <= e2_late;
+    e3_shifted <= extract_shifted;
   end
 
-  (* keep *) always_ff @(posedge e3_clk) begin
-    e3_shift_copy0 <= e2_extract;
-    e3_select_copy0 <= e2_acc_onehot;
-  end
-
-  (* keep *) always_ff @(posedge e3_clk) begin
-    e3_shift_copy1 <= e2_extract;
-    e3_select_copy1 <= e2_acc_onehot;
-  end
-
-  (* keep *) always_ff @(posedge e3_clk) begin
-    e3_shift_copy2 <= e2_extract;
-    e3_select_copy2 <= e2_acc_onehot;
-  end
-
-  (* keep *) always_ff @(posedge e3_clk) begin
-    e3_shift_copy3 <= e2_extract;
-    e3_select_copy3 <= e2_acc_onehot;
-  end
-
-  // EXTRACT
-  // {v, 0} shifted right by sh gives floor(v / 2^sh) above the guard bit and the rounding
-  // bit (bit sh-1 of v) in it, so rounding half up is one increment.
+  // ROUND AND SATURATE
+  // Saturation is decided from the quotient alone, beside the increment.
   logic [31:0] extract_result;
 
-  always_comb begin
-    logic [5:0] shift [4];
-    logic [3:0] select [4];
-    shift[0] = e3_shift_copy0;
-    shift[1] = e3_shift_copy1;
-    shift[2] = e3_shift_copy2;
-    shift[3] = e3_shift_copy3;
-    select[0] = e3_select_copy0;
-    select[1] = e3_select_copy1;
-    select[2] = e3_select_copy2;
-    select[3] = e3_select_copy3;
-    extract_result = '0;
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [39:0] value;
-      logic [40:0] stage [7];
-      logic [39:0] quotient;
-      logic        round;
-      logic        fits;
-      logic        high;
-      logic        low;
-      logic [15:0] rounded;
-      for (int bit_index = 0; bit_index < 40; bit_index++) begin
-        logic [1:0] half;
-        half = 2'(2 * lane + bit_index / 20);
-        value[bit_index] = 1'b0;
-        for (int k = 0; k < 4; k++) begin
-          value[bit_index] = value[bit_index] | (select[half][k] & acc[k][lane][bit_index]);
-        end
-      end
-      stage[0] = {value, 1'b0};
-      for (int level = 0; level < 6; level++) begin
-        for (int bit_index = 0; bit_index < 41; bit_index++) begin
-          logic [1:0] half;
-          half = 2'(2 * lane + ((bit_index > 20) ? 1 : 0));
-          if (bit_index + (1 << level) < 41) begin
-            stage[level+1][bit_index] = shift[half][level] ? stage[level][bit_index + (1 << level)] : stage[level][bit_index];
-          end else begin
-            stage[level+1][bit_index] = shift[half][level] ? value[39] : stage[level][bit_index];
-          end
-        end
-      end
-      quotient = stage[6][40:1];
-      round = stage[6][0];
-      fits = (quotient[39:15] == {25{quotient[39]}});
-      high = (!fits && !quotient[39]) || (fits && (quotient[15:0] == 16'h7FFF) && round);
-      low = !fits && quotient[39];
-      rounded = 16'(prefix_add({24'd0, quotient[15:0]}, 40'd0, round));
-      extract_result[16*lane +: 16] = high ? 16'h7FFF : (low ? 16'h8000 : rounded);
-    end
+  for (genvar lane = 0; lane < 2; lane++) begin : g_extract
+    logic [39:0] quotient;
+    logic        round;
+    logic        fits;
+    logic        high;
+    logic        low;
+    logic [15:0] rounded;
+
+    assign quotient = e3_shifted[lane][40:1];
+    assign round = e3_shifted[lane][0];
+    assign fits = (quotient[39:15] == {25{quotient[39]}});
+    assign high = (!fits && !quotient[39]) || (fits && (quotient[15:0] == 16'h7FFF) && round);
+    assign low = !fits && quotient[39];
+
+    vdsp_prefix_adder #(.WIDTH(16)) u_round_adder (
+      .a        (quotient[15:0]),
+      .b        (16'd0),
+      .carry_in (round),
+      .sum      (rounded)
+    );
+
+    assign extract_result[16*lane +: 16] = high ? 16'h7FFF : (low ? 16'h8000 : rounded);
   end
 
   // W

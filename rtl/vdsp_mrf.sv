@@ -7,7 +7,7 @@ module vdsp_mrf #(
   input  logic             scan_mode,
 
   // READ
-  input  logic [3:0][4:0]  read_addr,
+  input  logic [3:0][MEDIA_REGS-1:0] read_select,  // one-hot
   output logic [3:0][31:0] read_data,
 
   // WRITE (0 M0, 1 M1, 2 integer-class writer; the higher port wins)
@@ -58,7 +58,7 @@ module vdsp_mrf #(
     for (int port = 0; port < 4; port++) begin
       read_data[port] = '0;
       for (int r = 0; r < MEDIA_REGS; r++) begin
-        read_data[port] = read_data[port] | ({32{read_addr[port] == 5'(r)}} & m[r]);
+        read_data[port] = read_data[port] | ({32{read_select[port][r]}} & m[r]);
       end
     end
   end

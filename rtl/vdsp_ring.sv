@@ -209,14 +209,18 @@ module vdsp_ring (
 
   // OUTPUT
   // The valid is held low during the reset release so that no byte leaves a node still in reset
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge cfg_clk or negedge port_enable) begin
+    if (!port_enable)
       ring_out_valid <= 1'b0;
-      ring_out_data  <= 8'd0;
-    end else begin
-      ring_out_valid <= port_enable & in_valid;
-      ring_out_data  <= replace_byte ? reply[7:0] : in_data;
-    end
+    else
+      ring_out_valid <= cfg_rst_n & in_valid;
+  end
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n)
+      ring_out_data <= 8'd0;
+    else
+      ring_out_data <= replace_byte ? reply[7:0] : in_data;
   end
 
   // REGISTERS

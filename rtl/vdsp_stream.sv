@@ -40,13 +40,17 @@ module vdsp_stream (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_count        <= 2'd0;
+    if (!rst_n)
+      in_count <= 2'd0;
+    else
+      in_count <= in_count_next;
+  end
+
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable)
       stream_in_ready <= 1'b0;
-    end else begin
-      in_count        <= in_count_next;
-      stream_in_ready <= port_enable & (in_count_next != 2'd2);
-    end
+    else
+      stream_in_ready <= rst_n & (in_count_next != 2'd2);
   end
 
   // The port word lands in a FIFO flop before anything uses it
@@ -83,13 +87,17 @@ module vdsp_stream (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_count        <= 2'd0;
+    if (!rst_n)
+      out_count <= 2'd0;
+    else
+      out_count <= out_count_next;
+  end
+
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable)
       stream_out_valid <= 1'b0;
-    end else begin
-      out_count        <= out_count_next;
-      stream_out_valid <= port_enable & (out_count_next != 2'd0);
-    end
+    else
+      stream_out_valid <= rst_n & (out_count_next != 2'd0);
   end
 
   // The head entry drives the port directly

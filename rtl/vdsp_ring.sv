@@ -134,7 +134,7 @@ module vdsp_ring (
                          snapshot_ready,
                          write_error_synced,
                          sticky_nx_synced,
-                         halted_copy ? cause_copy : 4'd0,
+                         cause_copy,
                          3'd0,
                          halted_copy};
 

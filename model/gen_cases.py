@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from vdsp_asm import Program, encode  # noqa: E402
+from vdsp_asm import Program, encode, sign_extend  # noqa: E402
 from vdsp_model import (Model, HALT_OP, ILLEGAL, LOAD_FAULT, STORE_FAULT, FETCH_FAULT,  # noqa: E402
                         ERROR_START, MEMORY_BYTES, in_error_region)
 
@@ -19,6 +19,7 @@ WRITEBACK_BASE = 30
 MARKER = 0x4D41524B
 
 CASES = []
+MEDIA_COUNT = 32
 
 
 def case(name, copy_back=False, resumes=0, stream_in=(), cause=HALT_OP):
@@ -1386,6 +1387,12 @@ ILLEGAL_BUNDLES = {
     'illegal_loop_control': (('loop_op', 1, 1), ('beq', 0, 0, 0)),
     'illegal_halt_control': (('mmov', 5, 1), ('halt',), ('bne', 0, 0, 0)),
     'illegal_icinv_control': (('icinv', 29, 0), ('jal', 0, 0, {'pred': 2})),
+    'illegal_accumulator_late': (('addi', 5, 5, 1), ('addi', 6, 6, 1), ('mac', 0, 1, 2), ('ext', 6, 1, 0)),
+    'illegal_accumulator_late_m1': (('nop',), ('nop',), ('mac', 5, 1, 2), ('mac', 4, 3, 4)),
+    'illegal_m1_reads_add': (('mfm', 5, 1), ('ext', 6, 0, 0), ('addh', 7, 2, 3)),
+    'illegal_m1_reads_msw': (('msw', 1, 29, 0), ('mmov', 6, 2), ('subh', 7, 3, 4)),
+    'illegal_loop_control_late': (('addh', 6, 1, 2), ('mmov', 7, 3), ('loop_op', 1, 1), ('beq', 0, 0, 0)),
+    'illegal_halt_control_late': (('addh', 6, 1, 2), ('mmov', 7, 3), ('jal', 0, 0), ('halt',)),
 }
 
 
@@ -1541,6 +1548,435 @@ def ring(c):
     c.finish()
 
 
+# REGISTER FILES
+def upper_lower(value):
+    upper = ((value + 0x800) >> 12) & 0xFFFFF
+    return upper, sign_extend(value - (upper << 12), 12)
+
+
+# LUI and ADDI both go to the chosen integer pipe, so only its write port carries the value
+def write_integer(a, pipe, register, value):
+    upper, lower = upper_lower(value & 0xFFFFFFFF)
+    for write in (lambda end: a.lui(register, upper, end=end),
+                  lambda end: a.addi(register, register, lower, end=end)):
+        if pipe:
+            a.nop(end=False)
+        write(bool(pipe))
+        if not pipe:
+            a.nop()
+
+
+@case('integer_registers')
+def integer_registers(c):
+    a = c.asm
+    c.start()
+    values = pattern(700, 31)
+
+    # every register through each write port, with the pattern and its complement
+    for pipe, invert in ((0, False), (1, True), (1, False), (0, True)):
+        chosen = [value ^ (0xFFFFFFFF if invert else 0) for value in values]
+        for register in range(1, 31):
+            write_integer(a, pipe, register, chosen[register - 1])
+        for register in range(1, 31):
+            c.save(register)
+
+        # x31 holds the result base, so it is stored through x30
+        a.li(30, RESULTS + 4 * c.results)
+        write_integer(a, pipe, 31, chosen[30])
+        for _ in range(5):
+            a.nop()
+        a.sw(31, 30, 0)
+        c.results += 1
+        a.li(RESULT_BASE, RESULTS)
+    c.finish()
+
+
+# Each pair is read through all four ports of the media file: MFM takes M1's second port,
+# ADDH in M0 both ports of M0, and SLLH in M1 the first port of M1.
+def read_media_back(c, count, turn):
+    a = c.asm
+    for _ in range(5):
+        a.nop()
+    for pair in range(0, count - 1, 2):
+        first, second = (pair, pair + 1) if turn % 2 == 0 else (pair + 1, pair)
+        if (pair // 2 + turn) % 2:
+            a.nop(end=False)
+        a.mfm(6, first, end=False)
+        a.addh(first, first, first, end=False)
+        a.sllh(second, second, 1)
+        c.save(6)
+        c.save_media(first)
+        c.save_media(second)
+
+
+@case('media_registers')
+def media_registers(c):
+    a = c.asm
+    c.start()
+    count = MEDIA_COUNT
+    values = pattern(710, count)
+
+    # the integer-class write port
+    for invert in (0, 1):
+        for register in range(count):
+            a.li(5, values[register] ^ (0xFFFFFFFF if invert else 0))
+            a.mtm(register, 5)
+        read_media_back(c, count, invert)
+
+    # the write ports of M0 and M1, from EXT of accumulators that hold one lane value each
+    word = lane_word(0x5A3C, 0xC3A5)
+    c.media_constant(1, word)
+    c.media_constant(2, word ^ 0xFFFFFFFF)
+    c.media_constant(3, lane_word(1, 1))
+    for accumulator, source in ((0, 1), (1, 2), (4, 2), (5, 1)):
+        a.aclr(accumulator)
+        a.mac(accumulator, source, 3)
+    for turn, accumulator in enumerate((0, 1, 4, 5)):
+        for register in range(count):
+            a.ext(register, accumulator, 0)
+        read_media_back(c, count, turn % 2)
+    c.finish()
+
+
+# MEDIA DATAPATHS
+@case('media_carry')
+def media_carry(c):
+    a = c.asm
+    c.start()
+    c.media_constant(2, lane_word(1, 1))
+
+    # carries and borrows that ripple up to every bit of both lanes, in both pipes
+    for k in range(17):
+        low = (1 << k) - 1
+        high = (1 << (16 - k)) - 1
+        c.media_constant(1, lane_word(low, high))
+        c.media_constant(3, lane_word(low + 1, high + 1))
+        a.addh(4, 1, 2, end=False)
+        a.subh(5, 3, 2)
+        a.subh(6, 3, 2, end=False)
+        a.addh(7, 1, 2)
+        for register in (4, 5, 6, 7):
+            c.save_media(register)
+
+    values = pattern(720, 32)
+    for index in range(16):
+        c.media_constant(1, values[2 * index])
+        c.media_constant(3, values[2 * index + 1])
+        a.addh(4, 1, 3, end=False)
+        a.subh(5, 1, 3)
+        a.subh(6, 3, 1, end=False)
+        a.addh(7, 3, 1)
+        for register in (4, 5, 6, 7):
+            c.save_media(register)
+    c.finish()
+
+
+@case('media_windows')
+def media_windows(c):
+    a = c.asm
+    c.start()
+    factors = pattern(730, 32, 16)
+    for k in range(8):
+        c.media_constant(1 + k, lane_word(factors[4 * k], factors[4 * k + 1]))
+        c.media_constant(9 + k, lane_word(factors[4 * k + 2], factors[4 * k + 3]))
+    for k in range(4):
+        a.aclr(k, end=False)
+        a.aclr(4 + k)
+
+    # long sums wrap the 40-bit lanes, then each EXT shows one window of them
+    a.li(6, 700)
+    with a.loop(6):
+        for k in range(4):
+            a.mac(k, 1 + k, 9 + k, end=False)
+            a.mac(4 + k, 5 + k, 13 + k)
+    for k in range(8):
+        for sh in (24, 28, 32, 36, 39, 20, 8):
+            a.ext(20, k, sh)
+            c.save_media(20)
+    c.finish()
+
+
+@case('media_products')
+def media_products(c):
+    a = c.asm
+    c.start()
+    edges = [0, 1, -1, 2, -2, 0x4000, -0x4000, 0x7FFF, -0x7FFF, 0x5555, -0x2AAB, 0x1234]
+    raw = pattern(750, 4 * 40, 16)
+    pairs = [(edges[i % len(edges)], edges[(5 * i + 3) % len(edges)], edges[(7 * i + 1) % len(edges)],
+              edges[(3 * i + 2) % len(edges)]) for i in range(16)]
+    pairs += [tuple(sign_extend(value, 16) for value in raw[4 * i:4 * i + 4]) for i in range(40)]
+
+    # each product alone in an accumulator, then cancelled by its negation
+    for index, (x0, x1, y0, y1) in enumerate(pairs):
+        y0 = max(y0, -0x7FFF)
+        y1 = max(y1, -0x7FFF)
+        accumulator = index % 8
+        c.media_constant(1, lane_word(x0, x1))
+        c.media_constant(2, lane_word(y0, y1))
+        c.media_constant(4, lane_word(-y0, -y1))
+        a.aclr(accumulator)
+        a.mac(accumulator, 1, 2)
+        a.ext(3, accumulator, 15)
+        a.mac(accumulator, 1, 4)
+        a.ext(5, accumulator, 0)
+        c.save_media(3)
+        c.save_media(5)
+    c.finish()
+
+
+# STEERING
+@case('media_slots')
+def media_slots(c):
+    a = c.asm
+    c.start()
+    c.media_constant(1, lane_word(3, -7))
+    c.media_constant(2, lane_word(-11, 5))
+    c.media_constant(3, lane_word(100, 200))
+    for k in range(4):
+        a.aclr(k, end=False)
+        a.aclr(4 + k)
+    a.li(5, 0)
+    a.li(6, 0)
+
+    # the first media operation in the third slot, behind two integer operations
+    a.addi(5, 5, 1, end=False)
+    a.addi(6, 6, 2, end=False)
+    a.mac(4, 1, 2)
+    a.nop(end=False)
+    a.nop(end=False)
+    a.mac(5, 1, 3)
+    a.addi(5, 5, 1, end=False)
+    a.addi(6, 6, 1, end=False)
+    a.mac(6, 2, 3, end=False)
+    a.addh(4, 1, 3)
+    a.addi(5, 5, 1, end=False)
+    a.mtm(7, 5, end=False)
+    a.addh(8, 1, 2, end=False)
+    a.mac(1, 1, 2)
+    a.nop(end=False)
+    a.nop(end=False)
+    a.mmov(9, 3, end=False)
+    a.mac(7, 3, 3)
+    a.nop(end=False)
+    a.addi(6, 6, 1, end=False)
+    a.mac(2, 2, 2, end=False)
+    a.mac(6, 1, 1)
+    a.nop(end=False)
+    a.nop(end=False)
+    a.mac(7, 1, 3, end=False)
+    a.mac(3, 3, 2)
+    a.nop(end=False)
+    a.nop(end=False)
+    a.ext(10, 4, 0)
+    a.addi(5, 5, 1, end=False)
+    a.nop(end=False)
+    a.sllh(11, 3, 2, end=False)
+    a.ext(12, 1, 0)
+
+    for k in range(4):
+        a.ext(13 + k, k, 0, end=False)
+        a.ext(17 + k, 4 + k, 0)
+    for register in (4, 8, 9, *range(10, 21)):
+        c.save_media(register)
+    c.save(5)
+    c.save(6)
+    c.finish()
+
+
+@case('media_readers')
+def media_readers(c):
+    a = c.asm
+    c.start()
+    for register in range(1, 6):
+        c.media_constant(register, lane_word(7 * register, -3 * register))
+    a.li(29, DATA)
+    a.aclr(0, end=False)
+    a.aclr(4)
+
+    # one integer-class media reader, and M1 reading at most one register
+    a.mfm(5, 1, end=False)
+    a.addh(6, 2, 3, end=False)
+    a.mmov(7, 4)
+    a.msw(1, 29, 0, end=False)
+    a.mac(0, 2, 3, end=False)
+    a.sllh(8, 4, 3)
+    a.nop(end=False)
+    a.mfm(9, 2, end=False)
+    a.ext(9, 4, 0)
+    a.mfm(10, 3, end=False)
+    a.mmov(10, 5)
+    a.msw(2, 29, 4, end=False)
+    a.srah(11, 5, 2, end=False)
+    a.srlh(12, 5, 3)
+    a.mfm(13, 4, end=False)
+    a.mac(0, 1, 2, end=False)
+    a.ext(13, 4, 0)
+    a.ext(14, 0, 0)
+    for register in range(6, 15):
+        c.save_media(register)
+    for register in (5, 9, 10, 13):
+        c.save(register)
+    c.finish()
+
+
+# I-CACHE ALIASES
+@case('integer_aliases')
+def integer_aliases(c):
+    a = c.asm
+    c.start()
+    routines = (0x0400, 0x1400, 0x2400, 0x3400)
+    a.li(5, 0)
+    a.li(6, 12)
+
+    # four routines in one I-cache set, called in turn, so every refill meets two valid ways
+    a.label('aliases_again')
+    for index, routine in enumerate(routines):
+        a.li(7, routine)
+        a.jalr(1, 7, 0)
+    a.addi(6, 6, -1)
+    a.bne(6, 0, 'aliases_again')
+    c.save(5)
+    c.finish()
+
+    for index, routine in enumerate(routines):
+        a.org(routine)
+        a.slli(5, 5, 1)
+        a.xori(5, 5, 0x35 + index)
+        a.jalr(0, 1, 0)
+
+
+# CONTROL OPERATIONS IN EVERY SLOT
+@case('integer_slots')
+def integer_slots(c):
+    a = c.asm
+    c.start()
+    c.media_constant(1, lane_word(5, 9))
+    c.media_constant(2, lane_word(-3, 4))
+    a.li(1, 1)
+    a.li(2, 2)
+    a.li(20, 0)
+    a.li(21, 0)
+
+    # one signature bit per test, set when the operation falls through
+    tests = (('BEQ', 1, 1), ('BNE', 1, 1), ('BLT', 2, 1), ('BGE', 2, 1), ('BLTU', 1, 2), ('BGEU', 1, 2),
+             ('JAL', 22, 0))
+    for slot in range(4):
+        for name, first, second in tests:
+            skip = a.unique('slot_skip')
+            a.slli(20, 20, 1)
+            fillers = [('addh', 3, 1, 2), ('mmov', 4, 1), ('addi', 21, 21, 1)]
+            operations = fillers[:slot] + [('control',)] + fillers[slot:]
+            for index, operation in enumerate(operations):
+                end = index == 3
+                if operation[0] == 'control':
+                    if name == 'JAL':
+                        a.jal(first, skip, end=end)
+                    else:
+                        a.branch(name, first, second, skip, end=end)
+                else:
+                    getattr(a, operation[0])(*operation[1:], end=end)
+            a.ori(20, 20, 1)
+            a.label(skip)
+        c.save(22)
+    c.save(20)
+    c.save(21)
+    c.save_media(3)
+    c.save_media(4)
+    c.finish()
+
+
+# LOOPS OF COUNT ZERO
+@case('loop_skip')
+def loop_skip(c):
+    a = c.asm
+    c.start()
+    a.li(5, 0)
+    a.li(6, 0)
+
+    # each LOOP skips its body and lands on the line after it, from both integer pipes
+    for lines in range(1, 12):
+        for pipe in (0, 1):
+            if pipe:
+                a.nop(end=False)
+            a.loop_op(5, lines)
+            a.align()
+            for _ in range(4 * lines):
+                a.addi(6, 6, 100)
+            a.addi(6, 6, 1)
+            a.addi(6, 6, 2)
+    c.save(6)
+    c.finish()
+
+
+# FAULTS ON THE WRONG PATH
+@case('faults_squashed')
+def faults_squashed(c):
+    a = c.asm
+    c.start()
+    a.words(DATA, [0x600D0001, 0x600D0002])
+    a.li(29, DATA)
+    a.li(5, 0)
+    a.li(6, 1)
+    a.li(20, 0)
+    c.media_constant(3, 0x0BAD0BAD)
+
+    # a misaligned access right behind each redirect is squashed and raises nothing
+    wrong_path = (lambda: a.lw(1, 29, 2), lambda: a.sw(6, 29, 1), lambda: a.lh(1, 29, 3),
+                  lambda: a.msw(3, 29, 2), lambda: a.mlw(4, 29, 6))
+    for access in wrong_path:
+        target = a.unique('squash_target')
+        a.beq(0, 0, target)
+        access()
+        a.label(target)
+        a.addi(20, 20, 1)
+        target = a.unique('squash_target')
+        a.jal(21, target)
+        access()
+        a.label(target)
+        a.addi(20, 20, 1)
+        a.align()
+        a.loop_op(5, 1)
+        access()
+        a.align()
+        for _ in range(4):
+            a.addi(20, 20, 100)
+        a.addi(20, 20, 1)
+    a.lw(22, 29, 4)
+    c.save(20)
+    c.save(22)
+    c.finish()
+
+
+# STORE REPLACED BEFORE A RELOAD
+@case('writethrough_reload')
+def writethrough_reload(c):
+    a = c.asm
+    c.start()
+    line = DATA + 0x128
+    aliases = (0, 0x800, 0x1000, 0x1800, 0x2000)
+    for alias in aliases:
+        a.words(line + alias, pattern(740 + alias, 2))
+    for base, alias in zip((20, 21, 22, 23, 24), aliases):
+        a.li(base, line + alias)
+    a.li(10, 0x11111111)
+
+    # a store hit drains into the line, the line is replaced, then a store to the same
+    # bytes misses and goes only to memory; the reload misses and the load after it hits
+    for name, offset in (('SW', 0), ('SW', 4), ('SH', 2), ('SB', 7), ('SW', 4), ('SH', 6)):
+        a.lw(1, 20, 0)
+        a.store(name, 10, 20, offset)
+        a.addi(10, 10, 0x111)
+        for base in (21, 22, 23, 24, 21, 22):
+            a.lw(1, base, 0)
+        a.store(name, 10, 20, offset)
+        a.addi(10, 10, 0x111)
+        a.lw(2, 20, offset & ~3)
+        a.lw(3, 20, offset & ~3)
+        c.save(2)
+        c.save(3)
+    c.finish()
+
+
 BASE_CASES = list(CASES)
 
 
@@ -1604,6 +2040,8 @@ def expect_file(c, model):
 
 
 def generate(media_regs):
+    global MEDIA_COUNT
+    MEDIA_COUNT = media_regs
     CASES.clear()
     for entry in BASE_CASES:
         CASES.append(entry)

@@ -59,6 +59,8 @@ module axi_memory (
   int   w_hold_cycles = 0;       // WREADY stays low this long into each data phase
   logic reorder = 1'b0;          // interleave the beats of the two IDs at random
   logic copy_back = 1'b0;
+  logic error_region_on = 1'b1;  // 0 turns 0x0000_F000 to 0x0000_FFFF and its aliases into plain memory
+  logic mode_change = 1'b0;      // writes of both cache modes may be in flight
 
   logic [63:0] words [0:WORDS-1];
   int          miss_count = 0;
@@ -132,7 +134,7 @@ module axi_memory (
   endfunction
 
   function automatic logic error_region(input logic [31:0] addr);
-    return addr[15:12] == 4'hF;
+    return error_region_on && addr[15:12] == 4'hF;
   endfunction
 
   function automatic logic chance(input int percent);
@@ -140,7 +142,7 @@ module axi_memory (
   endfunction
 
   function automatic logic strobe_shape_ok(input logic [7:0] strobe);
-    if (copy_back)
+    if (copy_back || (mode_change && strobe == 8'hFF))
       return strobe == 8'hFF;
     case (strobe)
       8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80,

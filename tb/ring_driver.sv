@@ -1,6 +1,7 @@
 module ring_driver (
   input  logic       cfg_clk,
   input  logic       cfg_rst_n,
+  input  logic       scan_mode,
   output logic       ring_in_valid,
   output logic [7:0] ring_in_data,
   input  logic       ring_out_valid,
@@ -15,7 +16,8 @@ module ring_driver (
   int cycle = 0;
 
   // RESET TRACKING
-  // Bytes sampled in reset and at the first three edges after it are dropped.
+  // Bytes sampled in reset and at the first three edges after it are dropped. With
+  // scan_mode high the reset comes straight from the pin, so none after it is dropped.
   int   reset_edges = 0;
   int   release_edges = 0;
   logic armed = 1'b0;
@@ -60,17 +62,20 @@ module ring_driver (
   // FORWARDING CHECK
   always @(posedge cfg_clk) begin
     logic taken;
+    logic expected_valid;
     int   slot;
 
     cycle++;
 
-    // Nothing is judged until the first reset has acted.
+    // Nothing is judged until the first reset has acted. A reset straight from
+    // the pin in scan mode drops the bytes in flight at once.
+    expected_valid = sent_valid[1] && !(scan_mode && !cfg_rst_n);
     if (armed) begin
-      if (ring_out_valid !== sent_valid[1])
+      if (ring_out_valid !== expected_valid)
         miss($sformatf("ring_out_valid %0b at %s, expected %0b from the byte sampled two edges earlier", ring_out_valid,
                        cfg_rst_n ? $sformatf("edge R+%0d", release_edges) : $sformatf("edge %0d of the ring reset", reset_edges + 1),
-                       sent_valid[1]));
-      else if (sent_valid[1] && !sent_replaced[1] && ring_out_data !== sent_data[1])
+                       expected_valid));
+      else if (expected_valid && !sent_replaced[1] && ring_out_data !== sent_data[1])
         miss($sformatf("forwarded byte %02h, expected %02h", ring_out_data, sent_data[1]));
     end
     if (ring_out_valid && sent_valid[1]) begin
@@ -86,7 +91,7 @@ module ring_driver (
     sent_position[1] = sent_position[0];
     sent_frame[1] = sent_frame[0];
 
-    taken = ring_in_valid && cfg_rst_n && release_edges >= 3;
+    taken = ring_in_valid && cfg_rst_n && (scan_mode || release_edges >= 3);
     sent_valid[0] = taken;
     sent_data[0] = ring_in_data;
     sent_position[0] = position;

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 runs=(workload integer media loop writethrough copyback faults illegal stream reset_core reset_ring ring)
 mkdir -p "$build/logs"

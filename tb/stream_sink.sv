@@ -42,7 +42,7 @@ module stream_sink (
   always @(posedge clk) begin
     cycle++;
 
-    if (steady > 0 && last_valid && !last_ready) begin
+    if (rst_n && steady > 0 && last_valid && !last_ready) begin
       if (!valid)
         miss("stream_out_valid fell before the word was taken");
       else if (data !== last_data)

@@ -221,6 +221,7 @@ module vdsp_tb;
   ring_driver u_ring (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .scan_mode      (scan_mode),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -269,26 +270,50 @@ module vdsp_tb;
   // PORTS AROUND A CORE RESET
   // Edge 1 is the first rising edge with rst_n low and edge R the first with it
   // high again. Handshakes are low from edge 3 of the reset through edge R+2.
+  // With scan_mode high the reset acts straight from the pin instead, so the
+  // handshakes are low from edge 1 and stream_in_ready is up by edge R+2.
   int   core_reset_edges = 0;
   int   core_running_edges = 0;
   logic core_armed = 1'b0;
 
+  function automatic string core_edge_name();
+    return rst_n ? $sformatf("edge R+%0d", core_running_edges) : $sformatf("edge %0d of the core reset", core_reset_edges + 1);
+  endfunction
+
   always @(posedge clk) begin
+    logic closed;
+    int   sweep_edges;
     cycle++;
-    if (core_armed && (rst_n ? core_running_edges < 3 : core_reset_edges >= 2)) begin
+    if (scan_mode)
+      closed = !rst_n;
+    else
+      closed = rst_n ? core_running_edges < 3 : core_reset_edges >= 2;
+    sweep_edges = scan_mode ? 256 : SWEEP_EDGES;
+    if (core_armed && closed) begin
       if (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_bready || m_axi_rready)
         miss($sformatf("AXI handshake high at %s (arvalid %b awvalid %b wvalid %b bready %b rready %b), expected all low",
-                       rst_n ? $sformatf("edge R+%0d", core_running_edges) : $sformatf("edge %0d of the core reset", core_reset_edges + 1),
-                       m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_rready));
+                       core_edge_name(), m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_rready));
       if (stream_in_ready || stream_out_valid)
         miss($sformatf("stream handshake high at %s (stream_in_ready %b stream_out_valid %b), expected low",
-                       rst_n ? $sformatf("edge R+%0d", core_running_edges) : $sformatf("edge %0d of the core reset", core_reset_edges + 1),
-                       stream_in_ready, stream_out_valid));
+                       core_edge_name(), stream_in_ready, stream_out_valid));
     end
-    if (core_armed && rst_n && core_running_edges == 4 && !stream_in_ready)
-      miss("stream_in_ready low at edge R+4, expected high with the buffer empty");
-    if (core_armed && rst_n && core_running_edges < SWEEP_EDGES && (m_axi_arvalid || m_axi_awvalid))
-      miss($sformatf("AXI request at edge R+%0d, expected none until the tag sweep ends 256 cycles after edge R+2", core_running_edges));
+    if (core_armed && rst_n && core_running_edges == (scan_mode ? 2 : 4) && !stream_in_ready)
+      miss($sformatf("stream_in_ready low at %s%s, expected high with the buffer empty", core_edge_name(),
+                     scan_mode ? " in scan mode" : ""));
+    if (core_armed && rst_n && core_running_edges < sweep_edges && (m_axi_arvalid || m_axi_awvalid))
+      miss($sformatf("AXI request at %s, expected none until the tag sweep of 256 cycles ends", core_edge_name()));
+
+    // Fixed AXI fields hold their values in every cycle outside the reset.
+    if (core_armed && rst_n && core_running_edges >= 3 &&
+        ({m_axi_awid, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache, m_axi_awprot, m_axi_awqos, m_axi_wlast}
+           !== {2'd2, 8'd0, 3'd3, 2'b01, 1'b0, 4'b0011, 3'd0, 4'd0, 1'b1} ||
+         {m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache, m_axi_arprot, m_axi_arqos}
+           !== {3'd3, 2'b01, 1'b0, 4'b0011, 3'd0, 4'd0}))
+      miss($sformatf("fixed AXI fields at %s: aw id %0d len %0d size %0d burst %0d lock %0d cache %h prot %0d qos %0d wlast %0d, ar size %0d burst %0d lock %0d cache %h prot %0d qos %0d",
+                     core_edge_name(), m_axi_awid, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache,
+                     m_axi_awprot, m_axi_awqos, m_axi_wlast, m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache,
+                     m_axi_arprot, m_axi_arqos));
+
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     core_running_edges = rst_n ? core_running_edges + 1 : 0;
     if (core_reset_edges >= 2)
@@ -302,12 +327,17 @@ module vdsp_tb;
   localparam int ADDI = 'h02;
   localparam int LW = 'h0D;
   localparam int SW = 'h13;
+  localparam int BEQ = 'h15;
   localparam int JAL = 'h1B;
+  localparam int JALR = 'h1C;
   localparam int MTM = 'h1E;
   localparam int SPOP = 'h20;
   localparam int LOOP = 'h21;
   localparam int ICINV = 'h22;
+  localparam int DCWBI = 'h23;
   localparam int HALT = 'h25;
+  localparam int SUBH = 'h27;
+  localparam int MMOV = 'h2F;
   localparam int MAC = 'h2B;
   localparam int ACLR = 'h2C;
   localparam int SPUSH = 'h2E;
@@ -326,6 +356,14 @@ module vdsp_tb;
 
   function automatic logic [31:0] lui_op(input int rd, input logic [19:0] imm);
     return {4'b0011, 1'b0, 5'(rd), imm};
+  endfunction
+
+  function automatic logic [31:0] auipc_op(input int rd, input logic [19:0] imm);
+    return {4'b0011, 1'b1, 5'(rd), imm};
+  endfunction
+
+  function automatic logic [31:0] jal_op(input int rd, input int offset);
+    return {4'b0, 6'(JAL), 5'(rd), 17'(offset / 4)};
   endfunction
 
   function automatic logic [31:0] m_op(input int opcode, input int md, input int ma, input int mb);
@@ -836,8 +874,10 @@ module vdsp_tb;
     configure_run(test);
     power_on();
     case (test)
-      "integer", "writethrough", "copyback", "faults", "illegal", "stream":
+      "integer", "writethrough", "faults", "illegal", "stream":
         run_cases(test);
+      "copyback":
+        run_copyback();
       "loop":
         run_loop();
       "workload":
@@ -922,6 +962,177 @@ module vdsp_tb;
     expect_status_halt("ICINV closing a loop body", CAUSE_HALT_OP, halt_addr);
     if (u_sink.count != 3)
       miss($sformatf("ICINV closing a loop body: %0d stream words, expected one from each of 3 iterations", u_sink.count));
+
+    run_high_addresses();
+  endtask
+
+  // HIGH ADDRESSES
+  // Code just below 2^k for every k from 16 to 32, with the bits above k clear
+  // or in either alternating pattern, so that the fetch, operation address,
+  // loop and branch adders carry through every upper address bit. Such
+  // code aliases the top of the 64 KB test memory, so the error region there is
+  // turned off for this test. The program itself starts at a reset vector with
+  // the upper half set. Each landing takes its own address with AUIPC, and a
+  // shared routine stores x6 and x10.
+  localparam logic [31:0] HIGH_VECTOR = 32'hFFFF_3FFC;
+  localparam logic [31:0] HIGH_RESULTS = 32'h0000_6000;
+  localparam int HIGH_KINDS = 4;
+
+  task automatic run_high_addresses();
+    logic [31:0] expected [$];
+    logic [31:0] top;
+    logic [31:0] origin;
+    logic [31:0] halt_addr;
+    logic [31:0] status;
+    int          wrong;
+
+    enter_core_reset();
+    clear_memory();
+    u_source.flush();
+    u_memory.error_region_on = 1'b0;
+
+    // Landings below 2^k + 0x40 and the routine that stores and returns through x9
+    asm_pc = 'h0;
+    emit(auipc_op(6, 0));
+    emit(LAST | jal_op(10, 'h100 - 'h4));
+    for (int kind = 1; kind < HIGH_KINDS; kind++) begin
+      asm_pc = 'h10 * kind;
+      emit(LAST | auipc_op(6, 0));
+      emit(LAST | jal_op(0, 'h100 - asm_pc));
+    end
+    asm_pc = 'h100;
+    emit(LAST | s_op(SW, 6, 7, 0));
+    emit(LAST | s_op(SW, 10, 7, 4));
+    emit(LAST | i_op(ADDI, 7, 7, 8));
+    emit(LAST | i_op(JALR, 0, 9, 0));
+
+    // A bundle across 2^k, LOOP of count 0 from I1 and from I0, and a taken branch
+    asm_pc = 'hFFF8;
+    emit(m_op(MMOV, 1, 1, 0));
+    emit(m_op(MMOV, 2, 2, 0));
+    asm_pc = 'hFFB0;
+    emit(i_op(NOP, 0, 0, 0));
+    emit(LAST | i_op(LOOP, 0, 5, 5));
+    asm_pc = 'hFFC0;
+    emit(LAST | i_op(LOOP, 0, 5, 5));
+    asm_pc = 'hFFD0;
+    emit(LAST | i_op(BEQ, 0, 0, 'h60 / 4));
+
+    asm_pc = HIGH_VECTOR[15:0];
+    emit(LAST | auipc_op(6, 0));
+    emit_li(7, HIGH_RESULTS);
+    emit(LAST | i_op(ADDI, 5, 0, 0));
+    emit(LAST | i_op(ADDI, 10, 0, 0));
+    emit(LAST | s_op(SW, 6, 7, 0));
+    emit(LAST | i_op(ADDI, 7, 7, 8));
+    expected.push_back(HIGH_VECTOR);
+    expected.push_back(32'h0);
+    for (int k = 16; k <= 32; k++)
+      for (int kind = 0; kind < HIGH_KINDS * 3; kind++) begin
+        top = k == 32 ? 32'h0 : 32'h1 << k;
+        if (k < 31 && kind >= HIGH_KINDS)
+          top |= (kind < 2 * HIGH_KINDS ? 32'hAAAA_AAAA : 32'h5555_5555) & ~((32'h2 << k) - 32'h1);
+        else if (kind >= HIGH_KINDS)
+          continue;
+        origin = top - 32'h1_0000 + (kind % HIGH_KINDS == 0 ? 32'hFFF8 : 32'hFFA0 + 32'h10 * (kind % HIGH_KINDS));
+        emit_li(1, origin);
+        emit(LAST | i_op(JALR, 9, 1, 0));
+        emit(LAST | i_op(ADDI, 10, 0, 0));
+        expected.push_back(top + 32'h10 * (kind % HIGH_KINDS));
+        expected.push_back(kind % HIGH_KINDS == 0 ? top + 32'h8 : 32'h0);
+      end
+    halt_addr = HIGH_VECTOR + (asm_pc - HIGH_VECTOR[15:0]);
+    emit(LAST | i_op(HALT, 0, 0, 0));
+
+    u_sink.clear();
+    configure_core(1'b0, HIGH_VECTOR);
+    leave_core_reset();
+    wait_for_halt("code at high addresses", HALT_LIMIT, status);
+    settle(0);
+    expect_status_halt("code at high addresses", CAUSE_HALT_OP, halt_addr);
+    wrong = 0;
+    foreach (expected[i])
+      if (peek(HIGH_RESULTS + 4 * i) !== expected[i]) begin
+        wrong++;
+        if (wrong <= 8)
+          miss($sformatf("code at high addresses: word %0d stored %h, expected %h", i, peek(HIGH_RESULTS + 4 * i), expected[i]));
+      end
+    $display("code at high addresses: %0d words checked", expected.size());
+    u_memory.error_region_on = 1'b1;
+  endtask
+
+  // CACHE MODE CHANGED WHILE HALTED
+  // Write-through stores fill the write queue behind a slow write channel, the
+  // core halts, and the ring sets copy-back and resumes it before the queue has
+  // drained. Two stores then dirty both ways of a set, and a load to a third
+  // line of that set must write a victim back behind the queued stores.
+  task automatic run_copyback();
+    logic [31:0] halt_addr;
+    logic [31:0] first_halt;
+    logic [31:0] status;
+    logic [31:0] loaded;
+    logic [31:0] sets [3];
+    int          latency;
+
+    run_cases("copyback");
+
+    enter_core_reset();
+    clear_memory();
+    u_source.flush();
+    sets = '{32'h4100, 32'h4900, 32'h5100};
+    foreach (sets[i])
+      poke(sets[i], 32'h5E7_0000 + i);
+    asm_pc = 0;
+    emit_li(29, sets[0]);
+    emit_li(28, sets[1]);
+    emit_li(27, sets[2]);
+    emit_li(26, 32'h6000);
+    emit_li(10, 32'h0C0B_0000);
+    emit(LAST | l_op(LW, 1, 29, 0, 0));
+    emit(LAST | l_op(LW, 1, 28, 0, 0));
+    for (int i = 0; i < 8; i++) begin
+      emit(s_op(SW, 10, 26, 8 * i));
+      emit(LAST | i_op(ADDI, 10, 10, 1));
+    end
+    first_halt = asm_pc;
+    emit(LAST | i_op(HALT, 0, 0, 0));
+    emit(LAST | s_op(SW, 10, 29, 0));
+    emit(LAST | s_op(SW, 10, 28, 4));
+    emit(LAST | l_op(LW, 2, 27, 0, 0));
+    emit(LAST | s_op(SW, 2, 26, 'h100));
+    emit(LAST | i_op(DCWBI, 0, 29, 0));
+    emit(LAST | i_op(DCWBI, 0, 28, 0));
+    emit(LAST | i_op(DCWBI, 0, 26, 'h100));
+    halt_addr = asm_pc;
+    emit(LAST | i_op(HALT, 0, 0, 0));
+
+    latency = u_memory.write_latency;
+    u_memory.write_latency = 800;
+    u_memory.mode_change = 1'b1;
+    u_sink.clear();
+    configure_core(1'b0, 32'h0);
+    leave_core_reset();
+    wait_for_halt("mode change: write-through part", HALT_LIMIT, status);
+    expect_status_halt("mode change: write-through part", CAUSE_HALT_OP, first_halt);
+    if (u_memory.writes_outstanding == 0)
+      miss("mode change: the write-through stores had drained before the halt, so the queue case was not reached");
+    ring_write(REG_CTRL, 32'h0000_0002);
+    ring_write(REG_CTRL, 32'h0000_0006);
+    u_memory.write_latency = latency;
+    wait_for_halt("mode change: copy-back part", HALT_LIMIT, status);
+    settle(0);
+    expect_status_halt("mode change: copy-back part", CAUSE_HALT_OP, halt_addr);
+    loaded = peek(32'h6100);
+    if (loaded !== 32'h5E7_0002)
+      miss($sformatf("mode change: load behind the write-back read %h, expected %h", loaded, 32'h5E7_0002));
+    for (int i = 0; i < 8; i++)
+      if (peek(32'h6000 + 8 * i) !== 32'h0C0B_0000 + i)
+        miss($sformatf("mode change: write-through store %0d left %h, expected %h", i, peek(32'h6000 + 8 * i), 32'h0C0B_0000 + i));
+    if (peek(sets[0]) !== 32'h0C0B_0008 || peek(sets[1] + 4) !== 32'h0C0B_0008)
+      miss($sformatf("mode change: copy-back lines hold %h and %h, expected both %h",
+                     peek(sets[0]), peek(sets[1] + 4), 32'h0C0B_0008));
+    u_memory.mode_change = 1'b0;
+    ring_write(REG_CTRL, 32'h0);
   endtask
 
   // MEDIA LATENCIES
@@ -1181,6 +1392,163 @@ module vdsp_tb;
       miss($sformatf("no cases of run reset_core in %s", CASE_LIST));
     foreach (case_names[i])
       reset_case_in_traffic(case_names[i]);
+    run_scan_mode();
+  endtask
+
+  // SCAN MODE
+  // With scan_mode high every clock gate is on, so a register that is not
+  // written still loads the write data of its file. Each register is written
+  // once and read back after six filler bundles. In functional mode it must
+  // still hold its value, in scan mode the value must be gone. The fillers are
+  // {ADDI x0, x0, 0x123; SUBH m31, m31, m31}, so neither write port carries a
+  // tested value by then. The program runs twice in a loop and only the warm
+  // second pass is judged in scan mode, because I-cache bubbles let D and E1
+  // capture stray operands.
+  localparam logic [31:0] SCAN_ORIGIN = 32'h0000_1000;
+  localparam int SCAN_CHECKS = 62;         // x1 to x31, then m0 to m30
+  localparam int SCAN_FILLERS = 6;
+
+  function automatic logic [31:0] scan_value(input int check);
+    return {8'hC3, 8'(check), ~8'(check), 8'h3C};
+  endfunction
+
+  function automatic void emit_li_full(input int rd, input logic [31:0] value);
+    logic [31:0] upper;
+    upper = (value + 32'h800) >> 12;
+    emit(LAST | lui_op(rd, upper[19:0]));
+    emit(LAST | i_op(ADDI, rd, rd, value[11:0]));
+  endfunction
+
+  task automatic write_scan_program(output logic [31:0] halt_addr);
+    clear_memory();
+    asm_pc = 0;
+    emit(LAST | i_op(HALT, 0, 0, 0));
+
+    asm_pc = SCAN_ORIGIN;
+    emit(LAST | i_op(ADDI, 5, 0, 2));
+    emit(LAST | i_op(LOOP, 0, 5, SCAN_CHECKS * (4 + 2 * SCAN_FILLERS) / 4));
+    emit_line_start();
+    for (int check = 0; check < SCAN_CHECKS; check++) begin
+      if (check < 31) begin
+        emit_li_full(check + 1, scan_value(check));
+      end else begin
+        emit_li_full(5, scan_value(check));
+        emit(LAST | i_op(MTM, check - 31, 5, 0));
+      end
+      for (int i = 0; i < SCAN_FILLERS; i++) begin
+        emit(i_op(ADDI, 0, 0, 'h123));
+        emit(LAST | m_op(SUBH, 31, 31, 31));
+      end
+      if (check < 31) begin
+        emit(LAST | i_op(MTM, 31, check + 1, 0));
+        emit(LAST | m_op(SPUSH, 0, 31, 31));
+      end else begin
+        emit(LAST | m_op(SPUSH, 0, check - 31, check - 31));
+      end
+    end
+    halt_addr = asm_pc;
+    emit(LAST | i_op(HALT, 0, 0, 0));
+  endtask
+
+  task automatic run_scan_mode();
+    logic [31:0] halt_addr;
+    logic [31:0] status;
+    logic [31:0] counters [0:5];
+    logic [31:0] reference [0:5];
+    logic [31:0] value;
+    int          kept;
+    int          bytes;
+    longint      start;
+
+    // Functional reference
+    enter_core_reset();
+    write_scan_program(halt_addr);
+    u_source.flush();
+    u_sink.clear();
+    for (int pass = 0; pass < 2; pass++)
+      for (int check = 0; check < SCAN_CHECKS; check++)
+        u_sink.expected[pass * SCAN_CHECKS + check] = {2{scan_value(check)}};
+    u_sink.expected_count = 2 * SCAN_CHECKS;
+    configure_core(1'b0, SCAN_ORIGIN);
+    leave_core_reset();
+    wait_for_halt("register check in functional mode", HALT_LIMIT, status);
+    settle(2 * SCAN_CHECKS);
+    expect_status_halt("register check in functional mode", CAUSE_HALT_OP, halt_addr);
+    if (u_sink.count != 2 * SCAN_CHECKS)
+      miss($sformatf("register check in functional mode: %0d stream words, expected %0d", u_sink.count, 2 * SCAN_CHECKS));
+    snapshot(reference);
+
+    // Both resets straight from their pins. A ring frame from edge R+1 is taken.
+    enter_core_reset();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (RING_RESET_EDGES) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    ring_expect(REG_ID, ID_VALUE, "scan mode: ID in a frame from edge R+1 of the ring reset");
+    ring_expect(REG_RESET_VECTOR, 32'h0, "scan mode: RESET_VECTOR after the ring reset");
+
+    // Same program with every clock gate on
+    write_scan_program(halt_addr);
+    u_sink.clear();
+    configure_core(1'b0, SCAN_ORIGIN);
+    leave_core_reset();
+    wait_for_halt("register check in scan mode", HALT_LIMIT, status);
+    settle(2 * SCAN_CHECKS);
+    expect_status_halt("register check in scan mode", CAUSE_HALT_OP, halt_addr);
+    if (u_sink.count != 2 * SCAN_CHECKS)
+      miss($sformatf("register check in scan mode: %0d stream words, expected %0d", u_sink.count, 2 * SCAN_CHECKS));
+    kept = 0;
+    for (int check = 0; check < SCAN_CHECKS && SCAN_CHECKS + check < u_sink.count; check++)
+      if (u_sink.words[SCAN_CHECKS + check] === {2{scan_value(check)}}) begin
+        kept++;
+        if (kept <= 8)
+          miss($sformatf("scan mode: %s%0d still holds %h after %0d bundles without a write, expected its clock gate forced on",
+                         check < 31 ? "x" : "m", check < 31 ? check + 1 : check - 31, scan_value(check), SCAN_FILLERS));
+      end
+    $display("scan mode: %0d of %0d registers kept a value through %0d bundles without a write (x1 reads %h)",
+             kept, SCAN_CHECKS, SCAN_FILLERS, u_sink.words[SCAN_CHECKS][31:0]);
+    snapshot(counters);
+    if (counters[1] !== reference[1])
+      miss($sformatf("scan mode: BUNDLES %0d, expected the %0d of the functional run", counters[1], reference[1]));
+
+    // Both resets in mid-traffic. The port checkers expect every handshake and
+    // ring_out_valid low at the first edge that sees the pin low.
+    u_sink.clear();
+    u_sink.ready_percent = 0;
+    enter_core_reset();
+    leave_core_reset();
+    start = cycle;
+    do
+      @(negedge clk);
+    while (!(stream_out_valid && m_axi_rready && u_memory.reads_outstanding != 0) && cycle - start < HALT_LIMIT);
+    if (!stream_out_valid)
+      miss("scan mode: stream out never held a word for the reset in mid-traffic");
+    fork
+      begin
+        u_ring.transact(NODE, 1'b0, REG_ID, 32'h0, value, bytes);
+        if (bytes == 6)
+          miss("scan mode: a frame cut by the ring reset came out whole");
+      end
+      begin
+        repeat (4) @(negedge cfg_clk);
+        cfg_rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (RING_RESET_EDGES) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        repeat (FIRST_FRAME_EDGES) @(negedge cfg_clk);
+      end
+    join
+    u_sink.ready_percent = 100;
+    ring_expect(REG_ID, ID_VALUE, "scan mode: ID after a ring reset in mid-frame");
+
+    // Back to functional mode, with the core in reset
+    enter_core_reset();
+    @(negedge clk);
+    scan_mode = 1'b0;
+    repeat (CORE_RESET_EDGES) @(posedge clk);
   endtask
 
   // RING RESET
@@ -1524,6 +1892,10 @@ module vdsp_tb;
     ring_expect(REG_CTRL, 32'h0000_0001, "CTRL while halted by the ring");
     ring_write(REG_CTRL, 32'h0);
     settle_cycles(50);
+    ring_read(REG_STATUS, status);
+    if (status[0] || status[7:4] !== CAUSE_RING)
+      miss($sformatf("running after a ring resume: STATUS %h, expected bit 0 low and the cause of the last halt (%0d) kept",
+                     status, CAUSE_RING));
     wait_for_halt("resume after a ring halt", HALT_LIMIT, status);
     settle(150);
     expect_status_halt("resume after a ring halt", CAUSE_HALT_OP, halt_addr);
@@ -1553,6 +1925,10 @@ module vdsp_tb;
 
     // Sticky flags in STATUS
     enter_core_reset();
+    ring_read(REG_STATUS, status);
+    if (status[0] || status[7:4] !== 4'd3 || !status[11])
+      miss($sformatf("core reset after a load fault: STATUS %h, expected the core in reset and the cause of the last halt (3) kept",
+                     status));
     clear_memory();
     asm_pc = 0;
     emit_li(1, 32'h4001);

@@ -8,7 +8,7 @@ PYTHON := python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: all model test-model check-cases lint bench bench-ci mutants coverage early-ci check-floorplan signoff ci clean
+.PHONY: all model test-model check-cases lint bench bench-ci coverage check signoff clean
 
 all: place
 
@@ -52,8 +52,9 @@ include flow/flow.mk
 signoff: route
 	signoff run $(SIGNOFF_CONFIG)
 
-ci:
-	bash .ci/run
+# LANDING CHECKS
+check:
+	bash scripts/check.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -70,7 +70,7 @@ Registers
      - 2 x 40
      - one signed 40-bit value per lane, a0 to a3 in M0, a4 to a7 in M1
 
-``MEDIA_REGS`` may be 16 to 32. It is planned at 32 and set after the first synthesis. After a core reset the register contents are not defined, except x0 and p0, so programs write a register before reading it.
+``MEDIA_REGS`` may be 16 to 32. It was planned at 32 and is set to 16 after the first synthesis (section Measured area), so the media registers are m0 to m15. After a core reset the register contents are not defined, except x0 and p0, so programs write a register before reading it.
 
 Operation word
 ~~~~~~~~~~~~~~
@@ -744,12 +744,12 @@ Clock gates (``vdsp_clock_gate`` on ``sg13g2_slgcp_1``) serve each register of b
 Floorplan
 ---------
 
-Nothing below has been placed yet. Macro and pin sizes come from the kit's LEF files, and the rest are planning estimates.
+Macro and pin sizes come from the kit's LEF files. Cell areas come from the first synthesis of the full RTL, and the placed figures from the runs named in the run records.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is 3.5:1, with the long edges north and south. Starting utilization is the standard-cell area (with scan flops and clock gates, before timing repair) plus the macro area, over the core area. It is 52%.
+The outline is 3.5:1, with the long edges north and south. Starting utilization is the standard-cell area (with scan flops, clock gates and tie cells, before timing repair) plus the macro area, over the core area. It is 52%.
 
 .. list-table::
    :header-rows: 1
@@ -767,16 +767,38 @@ The outline is 3.5:1, with the long edges north and south. Starting utilization 
    * - macros in all
      -
      - 700,783
-   * - standard cells (planned estimate)
-     -
-     - 750,000
+   * - standard cells with scan flops, ``MEDIA_REGS`` = 16
+     - 75,406 cells
+     - 1,090,941
+   * - core at 52%
+     - 3,479.52 x 990.36 um
+     - 3,445,963
 
-With the planned 750,000 um2 of cells, 52% needs (750,000 + 700,783) / 0.52 = 2.79 mm2, that is about 3,125 by 893 um at 3.5:1. The outline the flow starts from is 3,071 by 877 um (2.693 mm2). It gives 52% for 699,700 um2 of cells and 53.9% for the planned 750,000 um2. Both outlines are estimates. The first synthesis measures the cell area, and the outline is then set for 52% and fixed at RTL freeze.
+The core is 262 rows of 3.78 um by 7,249 sites of 0.48 um, a ratio of 3.51:1, and it sits 10 um inside the die (3,499.68 x 1,013.04 um). The plan estimated 750,000 um2 of cells and a core of about 3,071 x 877 um. The cells came out about 45% larger, so the outline grew with them and keeps the 52% of the plan.
 
 Measured area
 ~~~~~~~~~~~~~
 
-The first synthesis has not been run. Its cell area, the starting utilization it gives and the final outline are recorded here once measured.
+The first synthesis of the full RTL (ORFS synthesis with the area script, ABC buffers removed, tie cells inserted) gave the counts below for both ends of the media register range, on the same RTL. Tie cells are counted because every kit flop has a reset pin that a flop without reset must tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``MEDIA_REGS``
+     - cells
+     - of which ties
+     - area with scan flops (um2)
+   * - 32
+     - 80,998
+     - 8,137
+     - 1,170,136
+   * - 16
+     - 75,406
+     - 8,073
+     - 1,090,941
+
+The plan assumed about 34,000 cells. Both counts lie far above it, and 16 registers come nearest, so ``MEDIA_REGS`` is 16. The sustained workload and every test case use m0 to m15. Most of the excess is in the register files (their read multiplexers alone are over 20,000 cells at 32 media registers), the bypass network and about 8,000 flops. The counts are from the synthesis runs of the run records, section Synthesis.
 
 Macro rows
 ~~~~~~~~~~
@@ -797,7 +819,7 @@ Every macro has its signal pins along one long edge, data across its whole width
      - MX, pins facing north
      - I-data way 1 low, I-data way 1 high, I-tag, gap, D-data way 1
 
-Each row holds three 256x64 and one 256x48 macro, 3 x 784.48 + 596.48 = 2,949.92 um. At 3,071 um of core width this leaves 121 um per row for the port gap and the spacing between macros (175 um at 3,125 um). The logic band is the core height less two macro rows, 877 - 2 x 118.78 = 639 um (655 um at 893 um).
+Each row holds three 256x64 and one 256x48 macro, 3 x 784.48 + 596.48 = 2,949.92 um. At 3,479.52 um of core width this leaves about 530 um per row for the port gap and the spacing between macros. The logic band is the core height less two macro rows, 990.36 - 2 x 118.78 = 752.8 um.
 
 Logic follows the data. Fetch, way select and align sit under the I-cache macros at the west end, with the ring node. Decode, the integer file and the integer pipes sit in the middle. The LSU sits between the D-cache data macros and the D-cache tag, and the media file and media pipes sit at the east end under the stream gap. The operand buses of the bypass network run east to west along the middle of the band.
 

@@ -1677,8 +1677,8 @@ def media_windows(c):
     c.start()
     factors = pattern(730, 32, 16)
     for k in range(8):
-        c.media_constant(1 + k, lane_word(factors[4 * k], factors[4 * k + 1]))
-        c.media_constant(9 + k, lane_word(factors[4 * k + 2], factors[4 * k + 3]))
+        c.media_constant(k, lane_word(factors[4 * k], factors[4 * k + 1]))
+        c.media_constant(8 + k, lane_word(factors[4 * k + 2], factors[4 * k + 3]))
     for k in range(4):
         a.aclr(k, end=False)
         a.aclr(4 + k)
@@ -1687,12 +1687,12 @@ def media_windows(c):
     a.li(6, 700)
     with a.loop(6):
         for k in range(4):
-            a.mac(k, 1 + k, 9 + k, end=False)
-            a.mac(4 + k, 5 + k, 13 + k)
+            a.mac(k, k, 8 + k, end=False)
+            a.mac(4 + k, 4 + k, 12 + k)
     for k in range(8):
         for sh in (24, 28, 32, 36, 39, 20, 8):
-            a.ext(20, k, sh)
-            c.save_media(20)
+            a.ext(0, k, sh)
+            c.save_media(0)
     c.finish()
 
 
@@ -1773,10 +1773,12 @@ def media_slots(c):
     a.sllh(11, 3, 2, end=False)
     a.ext(12, 1, 0)
 
+    for register in (4, 8, 9, 10, 11, 12):
+        c.save_media(register)
     for k in range(4):
-        a.ext(13 + k, k, 0, end=False)
-        a.ext(17 + k, 4 + k, 0)
-    for register in (4, 8, 9, *range(10, 21)):
+        a.ext(8 + k, k, 0, end=False)
+        a.ext(12 + k, 4 + k, 0)
+    for register in range(8, 16):
         c.save_media(register)
     c.save(5)
     c.save(6)
@@ -2060,7 +2062,7 @@ def generate(media_regs):
 def main():
     parser = argparse.ArgumentParser(description='Write the VDSP test cases from the reference model.')
     parser.add_argument('--out', default=str(pathlib.Path(__file__).resolve().parent.parent / 'tests' / 'cases'))
-    parser.add_argument('--media-regs', type=int, default=32)
+    parser.add_argument('--media-regs', type=int, default=16)
     parser.add_argument('--check', action='store_true', help='compare with the files in --out, write nothing')
     parser.add_argument('--list', action='store_true', help='print each case with its bundle count')
     arguments = parser.parse_args()

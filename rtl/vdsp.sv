@@ -1,6 +1,6 @@
 // VDSP core: four-issue VLIW media DSP with its caches, stream ports and configuration ring node.
 module vdsp #(
-  parameter int MEDIA_REGS = 32
+  parameter int MEDIA_REGS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1400,12 +1400,14 @@ module vdsp_tb;
   // written still loads the write data of its file. Each register is written
   // once and read back after six filler bundles. In functional mode it must
   // still hold its value, in scan mode the value must be gone. The fillers are
-  // {ADDI x0, x0, 0x123; SUBH m31, m31, m31}, so neither write port carries a
+  // {ADDI x0, x0, 0x123; SUBH m15, m15, m15}, so neither write port carries a
   // tested value by then. The program runs twice in a loop and only the warm
   // second pass is judged in scan mode, because I-cache bubbles let D and E1
   // capture stray operands.
   localparam logic [31:0] SCAN_ORIGIN = 32'h0000_1000;
-  localparam int SCAN_CHECKS = 62;         // x1 to x31, then m0 to m30
+  localparam int MEDIA_COUNT = 16;         // media registers of the specification
+  localparam int SCAN_SCRATCH = MEDIA_COUNT - 1;
+  localparam int SCAN_CHECKS = 31 + SCAN_SCRATCH;  // x1 to x31, then m0 to m14
   localparam int SCAN_FILLERS = 6;
 
   function automatic logic [31:0] scan_value(input int check);
@@ -1437,11 +1439,11 @@ module vdsp_tb;
       end
       for (int i = 0; i < SCAN_FILLERS; i++) begin
         emit(i_op(ADDI, 0, 0, 'h123));
-        emit(LAST | m_op(SUBH, 31, 31, 31));
+        emit(LAST | m_op(SUBH, SCAN_SCRATCH, SCAN_SCRATCH, SCAN_SCRATCH));
       end
       if (check < 31) begin
-        emit(LAST | i_op(MTM, 31, check + 1, 0));
-        emit(LAST | m_op(SPUSH, 0, 31, 31));
+        emit(LAST | i_op(MTM, SCAN_SCRATCH, check + 1, 0));
+        emit(LAST | m_op(SPUSH, 0, SCAN_SCRATCH, SCAN_SCRATCH));
       end else begin
         emit(LAST | m_op(SPUSH, 0, check - 31, check - 31));
       end

@@ -33,16 +33,17 @@ report_design_area
 
 # OUTLINE
 # Starting utilization is 52% of the core, counting cells with scan flops, clock gates
-# and tie cells before timing repair, plus the eight macros. From synthesis:
-#   81,027 cells without ABC buffers, 8,145 of them ties     1,043,512 um2
-#   8,754 flops replaced by scan flops, 14.5 um2 each           127,066 um2
+# and tie cells before timing repair, plus the eight macros. From synthesis with
+# MEDIA_REGS = 16:
+#   75,406 cells without ABC buffers, 8,073 of them ties       972,351 um2
+#   8,170 flops replaced by scan flops, 14.5 um2 each          118,590 um2
 #   6 macros of 784.48 x 118.78 and 2 of 596.48 x 118.78        700,783 um2
-#   core at 52%: 1,871,361 / 0.52                             3,598,771 um2
-# At 3.5:1 that is 3,549.0 x 1,014.0 um. Rounded to 268 rows of 3.78 um and 7,401 sites
-# of 0.48 um, the core is 3,552.48 x 1,013.04 um (52.0%, 3.51:1). The core sits 10 um
+#   core at 52%: 1,791,724 / 0.52                             3,445,623 um2
+# At 3.5:1 that is 3,472.7 x 992.2 um. Rounded to 262 rows of 3.78 um and 7,249 sites
+# of 0.48 um, the core is 3,479.52 x 990.36 um (52.0%, 3.51:1). The core sits 10 um
 # inside the die on the site and row grids, which leaves room for the pins.
-set core_width  3552.48
-set core_height 1013.04
+set core_width  3479.52
+set core_height 990.36
 set core_x0     10.08
 set core_y0     11.34
 set core_x1     [expr {$core_x0 + $core_width}]

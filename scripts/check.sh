@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# Landing checks in order, with a pass and fail count
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step model make test-model
+step cases make check-cases
+step bench make bench-ci
+step flow make place
+step floorplan make check-floorplan
+step early make early-ci
+
+echo "failed steps:${failures:- none}"
+echo "check: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -74,6 +74,22 @@ the standard cell area without the eight macros (700,783 um2).
      -
      -
      -
+   * - `synth_media_regs <synth_media_regs.rst>`_
+     - synthesis and floorplan, MEDIA_REGS 32 and 16
+     -
+     -
+     -
+     -
+     -
+     - 1,170,136 and 1,090,941 with scan flops
+   * - `place_media16 <place_media16.rst>`_
+     - detailed placement, final outline
+     - -0.96
+     - -72.1
+     - -0.21
+     -
+     -
+     - 1,227,491
 
 The RTL changed between these runs, so their figures are not a series. The record of
 each run names what it was run on.

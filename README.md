@@ -1,0 +1,61 @@
+# VDSP core
+
+VDSP is the four-issue VLIW media DSP of the machine-vision camera SoC. Each cycle it issues a bundle of up to four 32-bit operations to two integer pipes (RV32I) and two media pipes (dual 16-bit SIMD with 40-bit multiply-accumulate), fed by an 8 KB I-cache and a 4 KB D-cache behind a 64-bit AXI4 master, with 64-bit streams to the image pipeline and a byte-wide configuration ring. It is hardened as one flat block, `vdsp`, in IHP SG13G2 at 133 MHz, between the image pipeline to the north and the memory fabric to the south.
+
+![Placed design: macro rows north and south, registers coloured by unit](runs/placement.png)
+
+The specification is in doc/plan.rst, the ports and ring registers in doc/interface.rst, and the design review in doc/design_review.rst. Runs and their records are in runs/.
+
+## Status
+
+The block is **not signed off**. The RTL, model, testbench, constraints and the flow through placement are complete at full size. The clock tree, routing, GDS and the full sign-off run are the next stage and have not been run on the committed design. The RTL is not frozen yet.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | placed WNS -0.959 ns, TNS -72.1 ns (ideal clocks, estimated parasitics) | place_media16, c6fd300 |
+| hold, slow and fast | met | -0.21 ns at placement (before the tree and hold repair) | place_media16, c6fd300 |
+| sustained throughput | 4000 MACs per 1000 cycles | 4000 | testbench run workload, c6fd300 |
+| latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, c6fd300 |
+| media stage balance | spread <= 1.13 ns | E1 +0.32, E2 +1.07, E3 +0.87 ns slack (0.75 ns spread) | first timing round placement, 1f4d6bc |
+| starting utilization | 52% | 52.1% | place_media16, c6fd300 |
+| outline | 3.5:1 | core 3,479.52 x 990.36 um (3.51:1), die 3,499.68 x 1,013.04 um | synth_media_regs, c6fd300 |
+| cells | about 34,000 planned, 68,000 locked ceiling | 75,406 after synthesis with ties (67,333 without), MEDIA_REGS 16 | synth_media_regs, 1f4d6bc |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, 865d4f7 |
+| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff coverage, 865d4f7 |
+| core-domain skew | <= 0.6 ns | not measured (no clock tree yet) | |
+| static IR drop | <= 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not run | |
+
+Open items stand in signoff/pending and tb/pending.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; top `vdsp` |
+| model/ | Python reference model, assembler and case generator |
+| tests/ | model tests and the generated cases (tests/cases) |
+| tb/ | self-checking top-level testbench (top `vdsp_tb`) |
+| constraints/ | SDC by mode: func.sdc, shift.sdc |
+| flow/ | ORFS synthesis settings and our own Tcl stages |
+| scripts/ | checks of the project's own (floorplan, fanout, stage balance, skew, scan shift, reset) |
+| signoff/ | sign-off configuration, locked limits, pending list |
+| runs/ | run table, run records, layout pictures |
+| doc/ | specification, interface, design review |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed off), OpenROAD and ORFS in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Use
+
+The test command is `make check`. It runs the model tests, checks that the generated cases match their generator, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database, and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it.
+
+| command | what it does |
+|---|---|
+| `make model` | regenerate tests/cases from the model |
+| `make lint` | Verilator lint of the RTL |
+| `make bench` | the testbench under signoff |
+| `make synth`, `make floorplan`, `make place` | flow stages into build/flow, each rerun only when its inputs change |
+| `make check-floorplan`, `make early-ci` | floorplan and scan check, early sign-off |
+| `make check` | the landing checks |

@@ -58,6 +58,7 @@ module axi_memory (
   int   aw_hold_cycles = 0;      // AWREADY stays low this long into each address phase
   int   w_hold_cycles = 0;       // WREADY stays low this long into each data phase
   logic reorder = 1'b0;          // interleave the beats of the two IDs at random
+  logic late_writes = 1'b0;      // a write reaches memory only with its response
   logic copy_back = 1'b0;
   logic error_region_on = 1'b1;  // 0 turns 0x0000_F000 to 0x0000_FFFF and its aliases into plain memory
   logic mode_change = 1'b0;      // writes of both cache modes may be in flight
@@ -90,6 +91,9 @@ module axi_memory (
   logic [1:0]  b_id [$];
   logic [1:0]  b_resp [$];
   longint      b_due [$];
+  logic [31:0] pending_addr [$];
+  logic [63:0] pending_data [$];
+  logic [7:0]  pending_strb [$];
   int          aw_wait = 0;
   int          w_wait = 0;
 
@@ -165,6 +169,9 @@ module axi_memory (
     b_id.delete();
     b_resp.delete();
     b_due.delete();
+    pending_addr.delete();
+    pending_data.delete();
+    pending_strb.delete();
     aw_wait = 0;
     w_wait = 0;
     reads_outstanding = 0;
@@ -335,10 +342,15 @@ module axi_memory (
         addr = aw_addr.pop_front();
         data = w_data.pop_front();
         strobe = w_strb.pop_front();
-        if (!error_region(addr))
+        // AXI orders no read against a write before its response, so reads may still
+        // return the old data until then
+        if (!error_region(addr) && !late_writes)
           for (int i = 0; i < 8; i++)
             if (strobe[i])
               words[addr[15:3]][8 * i +: 8] = data[8 * i +: 8];
+        pending_addr.push_back(addr);
+        pending_data.push_back(data);
+        pending_strb.push_back(strobe);
         b_id.push_back(aw_id.pop_front());
         b_resp.push_back(error_region(addr) ? SLVERR : OKAY);
         b_due.push_back(cycle + write_latency);
@@ -346,6 +358,16 @@ module axi_memory (
 
       // WRITE RESPONSE
       if (b_take) begin
+        logic [31:0] addr;
+        logic [63:0] data;
+        logic [7:0]  strobe;
+        addr = pending_addr.pop_front();
+        data = pending_data.pop_front();
+        strobe = pending_strb.pop_front();
+        if (!error_region(addr) && late_writes)
+          for (int i = 0; i < 8; i++)
+            if (strobe[i])
+              words[addr[15:3]][8 * i +: 8] = data[8 * i +: 8];
         void'(b_id.pop_front());
         void'(b_resp.pop_front());
         void'(b_due.pop_front());

@@ -814,6 +814,7 @@ module vdsp_tb;
     u_memory.aw_hold_cycles = 0;
     u_memory.w_hold_cycles = 0;
     u_memory.reorder = 1'b0;
+    u_memory.late_writes = 1'b0;
     u_source.gap_percent = 0;
     u_sink.ready_percent = 100;
     case (run)
@@ -834,6 +835,7 @@ module vdsp_tb;
         u_memory.aw_hold_cycles = 3;
         u_memory.w_hold_cycles = 5;
         u_memory.ready_percent = 70;
+        u_memory.late_writes = 1'b1;
       end
       "copyback": begin
         u_memory.read_latency = 8;
@@ -841,6 +843,7 @@ module vdsp_tb;
         u_memory.ready_percent = 60;
         u_memory.response_percent = 70;
         u_memory.reorder = 1'b1;
+        u_memory.late_writes = 1'b1;
       end
       "faults": begin
         u_memory.read_latency = 5;

@@ -47,6 +47,7 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage
 
 include flow/flow.mk
+include signoff/own.mk
 
 # FULL SIGN-OFF
 signoff: route

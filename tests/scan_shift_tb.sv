@@ -7,12 +7,12 @@ module scan_shift_tb;
   localparam int CHECKED = 128;   // bits compared at each scan output
   localparam real PERIOD = 40.0;  // shift clock, 25 MHz
 
-  logic             clk = 1'b0;
-  logic             cfg_clk = 1'b0;
-  logic             rst_n = 1'b1;
-  logic             cfg_rst_n = 1'b1;
-  logic             scan_mode = 1'b1;
-  logic             scan_en = 1'b1;
+  logic              clk = 1'b0;
+  logic              cfg_clk = 1'b0;
+  logic              rst_n = 1'b1;
+  logic              cfg_rst_n = 1'b1;
+  logic              scan_mode = 1'b1;
+  logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -62,8 +62,8 @@ module scan_shift_tb;
   endfunction
 
   // SHIFT
-  // Inputs change on the falling edge, and outputs are sampled just before the rising
-  // edge, after the previous edge has moved every chain by one flop.
+  // Both clocks run in phase. The outputs are sampled on the falling edge, and the inputs
+  // change 1 ns after it, so every sample sees the chains moved by exactly one shift.
   int errors = 0;
   int compared [CHAINS];
   int shifts = 0;

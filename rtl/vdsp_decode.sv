@@ -111,7 +111,6 @@ module vdsp_decode
   input  logic [1:0][31:0]  e2_loop_start,
   input  logic [1:0][7:0]   e2_loop_lines,
   input  logic [1:0][31:0]  e2_loop_count,
-  input  logic [1:0]        e1_mem,
   input  logic [1:0]        e1_mem_fault,
   input  logic [1:0][3:0]   e1_mem_kind,
   input  logic [1:0]        e1_mem_nonexcepting,
@@ -641,6 +640,8 @@ module vdsp_decode
   logic [2:0]  e1_spush_pred;
   logic        e1_halt_op;
   logic [2:0]  e1_halt_pred;
+  logic        e1_mem_pipe;     // I1 holds the memory operation
+  logic [7:0]  e1_mem_select;   // its predicate, one-hot, zero without a memory operation
   logic        e2_valid;
   logic [31:0] e2_addr;
   logic        e3_valid;
@@ -702,6 +703,8 @@ module vdsp_decode
     e1_spush_pred <= d_spush_pred;
     e1_halt_op <= d_halt;
     e1_halt_pred <= d_halt_pred;
+    e1_mem_pipe <= d_mem_pipe;
+    e1_mem_select <= d_mem_select;
   end
 
   assign e1_store_true = e1_valid && e1_store_op && pred_file[e1_store_pred];
@@ -762,10 +765,25 @@ module vdsp_decode
   end
 
   // LSU REQUEST
-  logic mem_pipe;
+  // The memory operation's pipe and predicate come from D, so the D-cache enables and
+  // address selects never wait for the pipes. A bundle has at most one memory operation.
+  logic       mem_pipe;
+  logic       d_mem_pipe;
+  logic [7:0] d_mem_select;
 
-  assign mem_pipe = e1_mem[1];
-  assign e1_mem_valid = (|e1_mem) && !w_fault && !e1_squash;
+  assign d_mem_pipe = d_i1_valid && i1_ctrl.mem;
+
+  always_comb begin
+    d_mem_select = '0;
+    if (d_mem_pipe) begin
+      d_mem_select[i1_ctrl.pred] = 1'b1;
+    end else if (d_i0_valid && i0_ctrl.mem) begin
+      d_mem_select[i0_ctrl.pred] = 1'b1;
+    end
+  end
+
+  assign mem_pipe = e1_mem_pipe;
+  assign e1_mem_valid = e1_valid && (|(e1_mem_select & pred_file)) && !w_fault && !e1_squash;
   assign e1_mem_op = e1_mem_kind[mem_pipe];
   assign e1_mem_nx = e1_mem_nonexcepting[mem_pipe];
   assign e1_mem_addr = e1_mem_address[mem_pipe];

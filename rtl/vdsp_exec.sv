@@ -256,7 +256,6 @@ module vdsp_exec
   logic [1:0][31:0] e2_loop_start;
   logic [1:0][7:0]  e2_loop_lines;
   logic [1:0][31:0] e2_loop_count;
-  logic [1:0]       e1_mem;
   logic [1:0]       e1_mem_fault;
   logic [1:0][3:0]  e1_mem_kind;
   logic [1:0]       e1_mem_nonexcepting;
@@ -379,7 +378,6 @@ module vdsp_exec
     .e2_loop_start       (e2_loop_start),
     .e2_loop_lines       (e2_loop_lines),
     .e2_loop_count       (e2_loop_count),
-    .e1_mem              (e1_mem),
     .e1_mem_fault        (e1_mem_fault),
     .e1_mem_kind         (e1_mem_kind),
     .e1_mem_nonexcepting (e1_mem_nonexcepting),
@@ -483,7 +481,6 @@ module vdsp_exec
       .e2_loop_start       (e2_loop_start[p]),
       .e2_loop_lines       (e2_loop_lines[p]),
       .e2_loop_count       (e2_loop_count[p]),
-      .e1_mem              (e1_mem[p]),
       .e1_mem_fault        (e1_mem_fault[p]),
       .e1_mem_kind         (e1_mem_kind[p]),
       .e1_mem_nonexcepting (e1_mem_nonexcepting[p]),

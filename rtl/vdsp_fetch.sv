@@ -470,6 +470,7 @@ module vdsp_fetch (
     .scan_mode   (scan_mode),
     .read        (issue),
     .read_set    (read_set),
+    .f1_tag      (f1_line[27:8]),
     .f2_line     (f2_line),
     .f2_hit      (f2_hit),
     .f2_fault    (f2_fault),

@@ -7,6 +7,7 @@ module vdsp_icache (
   // LOOKUP
   input  logic         read,           // fetch read from P, only while idle
   input  logic [7:0]   read_set,
+  input  logic [19:0]  f1_tag,         // tag of the line in F1
   input  logic [27:0]  f2_line,        // line address in F2
   output logic         f2_hit,
   output logic         f2_fault,       // the line's last refill answered with an error
@@ -180,14 +181,55 @@ module vdsp_icache (
   end
 
   // F2 COMPARE AND WAY SELECT
-  logic hit0;
-  logic hit1;
+  // Each 32 bits of the way select have their own compare on their own copy of the tag, so
+  // no hit signal drives all 256 select gates. The copies sit in kept blocks, so synthesis
+  // does not merge them.
+  logic             hit0;
+  logic             hit1;
+  logic [127:0]     way0_ops;
+  logic [127:0]     way1_ops;
+  logic [3:0][19:0] tag_copy;
+
+  (* keep *) logic [19:0] f2_tag_copy0;
+  (* keep *) logic [19:0] f2_tag_copy1;
+  (* keep *) logic [19:0] f2_tag_copy2;
+  (* keep *) logic [19:0] f2_tag_copy3;
+
+  (* keep *) always_ff @(posedge clk) begin
+    f2_tag_copy0 <= f1_tag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    f2_tag_copy1 <= f1_tag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    f2_tag_copy2 <= f1_tag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    f2_tag_copy3 <= f1_tag;
+  end
+
+  assign tag_copy = {f2_tag_copy3, f2_tag_copy2, f2_tag_copy1, f2_tag_copy0};
+  assign way0_ops = {data_q[1], data_q[0]};
+  assign way1_ops = {data_q[3], data_q[2]};
 
   assign hit0     = tag_q[20] && tag_q[19:0] == f2_line[27:8];
   assign hit1     = tag_q[44] && tag_q[43:24] == f2_line[27:8];
   assign f2_hit   = hit0 || hit1;
   assign f2_fault = error_valid && error_line == f2_line && !f2_hit;
-  assign f2_ops   = ({128{hit0}} & {data_q[1], data_q[0]}) | ({128{hit1}} & {data_q[3], data_q[2]});
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      logic part_hit0;
+      logic part_hit1;
+      part_hit0 = tag_q[20] && tag_q[19:0] == tag_copy[part];
+      part_hit1 = tag_q[44] && tag_q[43:24] == tag_copy[part];
+      f2_ops[32 * part +: 32] = ({32{part_hit0}} & way0_ops[32 * part +: 32])
+                              | ({32{part_hit1}} & way1_ops[32 * part +: 32]);
+    end
+  end
 
   // REFILL AND MAINTENANCE
   always_ff @(posedge clk or negedge rst_n) begin

@@ -50,7 +50,6 @@ module vdsp_ipipe
   output logic [31:0]      e2_loop_start,
   output logic [7:0]       e2_loop_lines,
   output logic [31:0]      e2_loop_count,
-  output logic             e1_mem,
   output logic             e1_mem_fault,      // misaligned excepting access
   output logic [3:0]       e1_mem_kind,
   output logic             e1_mem_nonexcepting,
@@ -311,8 +310,6 @@ module vdsp_ipipe
   end
 
   // MEMORY, STREAM, COMPARE AND STATUS
-  assign e1_mem = active && ctrl.mem;
-
   // The LSU makes the same alignment check. It is repeated here so the fault kill of E1
   // does not wait for a round trip to the LSU.
   logic access_half;

@@ -381,7 +381,8 @@ module vdsp_lsu (
   end
 
   assign lsu_w_data  = w_result;
-  assign lsu_w_fault = w_load && w_fault;
+  // The fault flag is only set while w_load holds, so it leaves the LSU straight from its flop
+  assign lsu_w_fault = w_fault;
   assign lsu_w_nx    = w_load && w_nx && !stall;
   assign kill        = lsu_w_fault && !stall;
 

@@ -90,6 +90,22 @@ the standard cell area without the eight macros (700,783 um2).
      -
      -
      - 1,227,491
+   * - `place_memory_predicate <place_memory_predicate.rst>`_
+     - detailed placement, memory predicate from D and split way select
+     - -1.26
+     - -100.0
+     - -0.25
+     -
+     -
+     - 1,235,096
+   * - `place_integer_region <place_integer_region.rst>`_
+     - detailed placement failed in a placement region
+     -
+     -
+     -
+     -
+     -
+     -
 
 The RTL changed between these runs, so their figures are not a series. The record of
 each run names what it was run on.

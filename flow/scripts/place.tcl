@@ -29,6 +29,13 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $scan_controls
 
+# SETUP REPAIR
+# Timing-driven placement leaves a few hundred endpoints behind by up to 1.3 ns, and
+# which ones changes from run to run. Sizing along those paths recovers nearly all of it
+# in a few minutes, and the small margin keeps the clock tree stage from starting short.
+estimate_parasitics -placement
+repair_timing -setup -max_passes 10 -setup_margin 0.05
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -106,6 +106,14 @@ the standard cell area without the eight macros (700,783 um2).
      -
      -
      -
+   * - `place_setup_repair <place_setup_repair.rst>`_
+     - detailed placement with setup repair
+     - -0.12
+     - -0.44
+     - -0.25
+     -
+     -
+     - 1,236,180
 
 The RTL changed between these runs, so their figures are not a series. The record of
 each run names what it was run on.

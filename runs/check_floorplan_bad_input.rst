@@ -27,3 +27,8 @@ The mirrored macro also lies off the core edge and overlaps placed cells, and it
 the bottom of the band that the west pins are held to, so some failures repeat. With a
 database missing, the check fails too rather than passing (``the check could not run:
 RuntimeError('no database at ...')``). On the undamaged database all 113 items pass.
+
+Supply pins
+-----------
+
+The check that every supply pin of every instance is on VDD or VSS was added after the placement of commit bbde567 and failed on that database: ``FAIL  every supply pin is on VDD or VSS (28054 not: place31717/VDD; place31717/VSS; place31716/VDD)``. Port buffering and repair add buffers after the power grid has connected the cells, so the placement stage now runs ``global_connect`` before it writes the database. The same database with ``global_connect`` applied passed all 114 items.

@@ -147,6 +147,20 @@ def check_macro_supply(block):
             check(landed > 0, f"{inst.getName()} {pin_name}: {landed} Metal5 vias")
 
 
+def check_cell_supply(block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            wanted = "VDD" if kind == "POWER" else "VSS"
+            if net is None or net.getName() != wanted:
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not loose, "every supply pin is on VDD or VSS" + examples(loose))
+
+
 # KEEP-OUTS
 def check_keepouts(block, rows):
     cells = [inst for inst in standard_cells(block) if inst.isPlaced()]
@@ -379,6 +393,7 @@ def main():
     placed = load(flow / "3_place.odb")
     rows = check_macros(placed)
     check_macro_supply(placed)
+    check_cell_supply(placed)
     check_keepouts(placed, rows)
     check_pins(placed, rows)
     check_layers(placed)

@@ -42,6 +42,10 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# SUPPLY PINS
+# Buffers from port buffering and repair come without supply connections.
+global_connect
+
 write_db $::env(FLOW_DIR)/3_place.odb
 
 # REPORTS

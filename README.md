@@ -16,14 +16,14 @@ The block is **not signed off**. The RTL, model, testbench, constraints and the 
 | hold, slow and fast | met | -0.25 ns at placement (before the tree and hold repair) | place_setup_repair, bbde567 |
 | sustained throughput | 4000 MACs per 1000 cycles | 4000 | testbench run workload, c6fd300 |
 | latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, c6fd300 |
-| media stage balance | spread <= 1.13 ns | 1.90 ns spread (E1 6.87, E2 6.13, E3 4.97 ns) at placement | stage_balance script, c6fd300 |
+| media stage balance | spread <= 1.13 ns | 1.73 ns spread (E1 6.82, E2 6.19, E3 5.09 ns) at placement | stage_balance script, bbde567 |
 | starting utilization | 52% | 52.6% | place_setup_repair, bbde567 |
 | outline | 3.5:1 | core 3,479.52 x 990.36 um (3.51:1), die 3,499.68 x 1,013.04 um | synth_media_regs, c6fd300 |
 | cells | about 34,000 planned, 68,000 locked ceiling | 75,406 after synthesis with ties (67,333 without), MEDIA_REGS 16 | synth_media_regs, 1f4d6bc |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, 865d4f7 |
 | coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff coverage, 865d4f7 |
 | core-domain skew | <= 0.6 ns | not measured on the committed design (no clock tree in the committed flow yet) | |
-| fanout of execution-pipe flops | <= 32 sinks | 54 flops over 32, worst 65 | fanout script, c6fd300 |
+| fanout of execution-pipe flops | <= 32 sinks | 55 flops over 32, worst 138 | fanout script, bbde567 |
 | static IR drop | <= 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 

@@ -50,8 +50,10 @@ include flow/flow.mk
 include signoff/own.mk
 
 # FULL SIGN-OFF
-signoff: route
+# The command judges the routed block; the project's own checks follow it.
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) -k own-checks
 
 # LANDING CHECKS
 check:

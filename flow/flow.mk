@@ -78,3 +78,75 @@ flow-ci: place check-floorplan early-ci
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# STAGES AFTER PLACEMENT
+CTS_HASH   := $(call chain_hash,$(PLACE_HASH),$(addprefix $(FLOW_SCRIPTS)/,setup.tcl stage_timing.tcl cts.tcl) $(PROJECT_ROOT)/constraints/func.sdc)
+ROUTE_HASH := $(call chain_hash,$(CTS_HASH),$(FLOW_SCRIPTS)/route.tcl)
+ECO_HASH   := $(call chain_hash,$(ROUTE_HASH),$(FLOW_SCRIPTS)/eco.tcl)
+FINAL_HASH := $(call chain_hash,$(ECO_HASH),$(FLOW_SCRIPTS)/finish.tcl)
+GDS_HASH   := $(call chain_hash,$(FINAL_HASH),$(PROJECT_ROOT)/flow/flow.mk)
+
+CTS_STAMP   = $(FLOW_DIR)/stamps/4_cts.$(CTS_HASH)
+ROUTE_STAMP = $(FLOW_DIR)/stamps/5_route.$(ROUTE_HASH)
+ECO_STAMP   = $(FLOW_DIR)/stamps/5_eco.$(ECO_HASH)
+FINAL_STAMP = $(FLOW_DIR)/stamps/6_final.$(FINAL_HASH)
+GDS_STAMP   = $(FLOW_DIR)/stamps/6_gds.$(GDS_HASH)
+
+.PHONY: cts route final gds route-picture
+
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+gds: $(GDS_STAMP)
+
+# CLOCK TREE
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(FLOW_DIR)/stamps/4_cts.*
+	cd $(FLOW_DIR) && $(OPENROAD_RUN) -log logs/4_cts.log $(FLOW_SCRIPTS)/cts.tcl
+	touch $@
+
+# ROUTING
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(FLOW_DIR)/stamps/5_route.*
+	cd $(FLOW_DIR) && $(OPENROAD_RUN) -log logs/5_route.log $(FLOW_SCRIPTS)/route.tcl
+	touch $@
+
+route-picture: $(ROUTE_STAMP)
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen openroad -no_init -gui $(FLOW_SCRIPTS)/route_picture.tcl
+
+# TIMING ECO ON THE ROUTED DATABASE
+$(ECO_STAMP): $(ROUTE_STAMP)
+	rm -f $(FLOW_DIR)/stamps/5_eco.*
+	cd $(FLOW_DIR) && $(OPENROAD_RUN) -log logs/5_eco.log $(FLOW_SCRIPTS)/eco.tcl
+	touch $@
+
+# FILL AND FINAL VIEWS
+$(FINAL_STAMP): $(ECO_STAMP)
+	rm -f $(FLOW_DIR)/stamps/6_final.*
+	cd $(FLOW_DIR) && $(OPENROAD_RUN) -log logs/6_final.log $(FLOW_SCRIPTS)/finish.tcl
+	touch $@
+
+# GDS
+# KLayout reads the DEF with the kit's cell and macro LEF files and replaces each cell by
+# its layout from the kit's GDS. The technology file names its LEF files relative to the
+# DEF, so it is written next to it. The SRAM LEF files declare bit-cell helpers without
+# any layout, which are left empty.
+KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+KIT_VIEWS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS  = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+GDS_LEFS     = $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(SRAM_MACROS),$(KIT_VIEWS)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS    = $(KIT_VIEWS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(foreach macro,$(SRAM_MACROS),$(KIT_VIEWS)/sg13g2_sram/gds/$(macro).gds)
+EMPTY_CELLS  = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(GDS_STAMP): $(FINAL_STAMP)
+	rm -f $(FLOW_DIR)/stamps/6_gds.*
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH)/sg13g2.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR) \
+	  --map-files $(KLAYOUT_TECH)/sg13g2.map
+	cd $(FLOW_DIR) && GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=vdsp \
+	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$(FLOW_DIR)/6_final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1
+	touch $@

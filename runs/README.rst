@@ -1,11 +1,12 @@
 Flow runs
 =========
 
-Runs of the flow from synthesis through placement, and the checks that decided
-something. Timing is at the slow corner (1.08 V, 125 C) with the functional constraints,
-OCV derates and uncertainty, scan flops and clock gates, and ideal clocks. Overflow and
-DRC counts come from global and detailed routing, which these runs do not reach. Area is
-the standard cell area without the eight macros (700,783 um2).
+Runs of the flow and the checks that decided something. Setup timing is at the slow
+corner (1.08 V, 125 C) with the functional constraints, OCV derates and uncertainty,
+scan flops and clock gates. It uses ideal clocks up to placement and the built tree
+after it. Hold is the worse of the slow and fast corners once the tree is built.
+Overflow comes from global routing and the DRC count from detailed routing. Area is the
+standard cell area without the eight macros (700,783 um2).
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +115,38 @@ the standard cell area without the eight macros (700,783 um2).
      -
      -
      - 1,236,180
+   * - `cts_gate_clones <cts_gate_clones.rst>`_
+     - clock tree, setup and hold repair
+     - -0.054
+     - -0.43
+     - -0.179
+     -
+     -
+     - 1,482,414
+   * - `place_rtl_round3 <place_rtl_round3.rst>`_
+     - detailed placement of held-back RTL changes
+     - -1.00
+     - -43.8
+     - -0.33
+     -
+     -
+     -
+   * - `route_metal3 <route_metal3.rst>`_ (Metal3 at 0.5)
+     - global route, stopped without converging
+     -
+     -
+     -
+     - 2,467
+     -
+     - 1,482,414
+   * - `route_metal3 <route_metal3.rst>`__
+     - detailed route, extracted timing
+     - -1.660
+     - -726.3
+     - -0.251
+     - 0
+     - 0
+     - 1,484,319
 
 The RTL changed between these runs, so their figures are not a series. The record of
 each run names what it was run on.

@@ -1,0 +1,267 @@
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/stage_timing.tcl
+
+# DATABASE
+read_db $::env(FLOW_DIR)/3_place.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+
+# WIRE ESTIMATE
+# Extraction of the routed block, with the capacitance as sign-off scales it, gave 1.3
+# times the platform's estimate at the slow corner (1.4 times on nets over 0.1 pF) and
+# about the estimate itself at the fast corner. The tree and the repairs use those
+# figures, so that setup is not repaired short and hold is not repaired long.
+set_wire_rc -signal -corner slow -resistance 2.07259E-03 -capacitance [expr {1.3 * 1.73072E-04}]
+set_wire_rc -clock -corner slow -resistance 2.48603E-03 -capacitance [expr {1.3 * 1.44812E-04}]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5
+set block [ord::get_db_block]
+
+# CLOCK GATE CLONES
+# A stage gate serves up to 300 registers spread over a millimetre. The tree under it
+# then has six or seven levels, and the gate is clocked that much earlier than its
+# registers, which takes the same time from the enable path. Each gate is cloned once
+# for every 16 of its registers, which leaves two levels under each clone. A clone is
+# placed among its registers and shares the gate's clock, enable and test enable.
+set group_size 16
+
+proc split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {list $iterm {*}[$iterm getAvgXY]}]
+  set xs [lmap point $points {lindex $point 2}]
+  set ys [lmap point $points {lindex $point 3}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 2 : 3}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x_pin y_pin
+    incr x $x_pin
+    incr y $y_pin
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+set clock_gates $gates
+foreach gate $gates {
+  set output [$gate findITerm GCLK]
+  set gated_net [$output getNet]
+  set sinks [lmap iterm [$gated_net getITerms] {
+    if {$iterm eq $output} continue
+    set iterm
+  }]
+  if {[llength $sinks] <= $group_size} continue
+
+  set groups [split_by_location $sinks $group_size]
+  $gate setLocation {*}[centroid [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $clone_net
+    }
+    $clone setLocation {*}[centroid $group]
+    $clone setPlacementStatus PLACED
+    lappend clock_gates $clone
+  }
+}
+puts "Clock gates: [llength $gates], with clones: [llength $clock_gates]"
+
+# CLOCK TREE
+# Leaves take eight sinks at most, the kit's fanout limit, which binds clock nets too.
+# Buffers every 200 um along the trunk keep the insertion delay down. The builder puts
+# gates and macros on a tree of their own ahead of the registers and balances the two
+# with delay buffers.
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -repair_clock_nets \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REGISTER TREE
+# The builder balances the register tree against the tree of gates and macros with
+# delay buffers at its root, but leaves the gated registers about 0.2 ns behind the
+# others. Buffers are added at the root of the register tree until the two groups have
+# the same mean arrival.
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+set step 0.1
+set gated {}
+set free {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[behind_gate [$inst findITerm [get_property $pin lib_pin_name]]]} {
+    lappend gated $arrival
+  } else {
+    lappend free $arrival
+  }
+}
+set offset [expr {([tcl::mathop::+ {*}$gated] / [llength $gated]) - ([tcl::mathop::+ {*}$free] / [llength $free])}]
+set register_root [get_pins clkbuf_regs_0_clk/A]
+for {set added 0} {$added < int(round($offset / $step))} {incr added} {
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $register_root \
+    -buffer_name register_clock_delay$added -net_name register_clock
+}
+puts [format "Register tree: gated registers %.3f ns after the others, %d buffers added at the root" $offset $added]
+estimate_parasitics -placement
+write_db $::env(FLOW_DIR)/4_1_tree.odb
+
+# PORT BUDGETS
+# The port delays count from the mean clock arrival at the registers, which exists only
+# now that the tree is built.
+set ::clock_tree_built 1
+source $sdc_func
+report_clock_tree 4_1_tree
+
+# MACRO CLOCKS
+# The builder gives each macro a chain of delay buffers to match it to the registers.
+# A macro sits between its address registers and its output registers, and the tighter
+# side sets whether it should be clocked earlier or later. Every buffer taken off or
+# added moves the macro clock by about 0.1 ns. The macro stays within 0.55 ns of every
+# register, inside the skew limit of 0.6 ns.
+proc worst_slack_at {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set skew_window 0.55
+set register_arrivals {}
+set macro_arrivals {}
+dict for {pin arrival} [clock_arrivals clk] {
+  if {[string match *A_CLK $pin]} {
+    dict set macro_arrivals $pin $arrival
+  } else {
+    lappend register_arrivals $arrival
+  }
+}
+set earliest [expr {[tcl::mathfunc::max {*}$register_arrivals] - $skew_window}]
+set latest [expr {[tcl::mathfunc::min {*}$register_arrivals] + $skew_window}]
+
+set delay_count 0
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  set inputs [get_pins -of_objects $macro -filter "direction == input"]
+  set loads {}
+  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+    lappend loads {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+  }
+  set write_slack [worst_slack_at $inputs]
+  set read_slack [worst_slack_at $loads]
+  set arrival [dict get $macro_arrivals [get_full_name $macro]/A_CLK]
+  set moves [expr {int(round(($read_slack - $write_slack) / 2.0 / $step))}]
+  set moves [expr {min($moves, int(floor(($latest - $arrival) / $step)))}]
+  set moves [expr {max($moves, int(ceil(($earliest - $arrival) / $step)))}]
+
+  set clock_pin [[sta::sta_to_db_inst $macro] findITerm A_CLK]
+  set added 0
+  set removed 0
+  while {$moves < 0} {
+    set net [$clock_pin getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} break
+    set input_net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $input_net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    incr moves
+  }
+  for {} {$moves > 0} {incr moves -1} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins -of_objects $macro -filter "name == A_CLK"] \
+      -buffer_name macro_clock_delay$delay_count -net_name macro_clock
+    incr delay_count
+    incr added
+  }
+  puts [format "Macro %s: clock at %.3f ns, write slack %.3f ns, read slack %.3f ns, %d delay buffers removed, %d added" \
+    [get_full_name $macro] $arrival $write_slack $read_slack $removed $added]
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 4_1_macros
+
+# ELECTRICAL REPAIR
+# The clock gate clones leave each enable and test enable driving many gates. Test
+# enable is held by case analysis, and repair passes over held nets, so both scan
+# controls are freed for this step. The Liberty slew limit of 2.5 ns leaves slow nets
+# to the much slower setup repair, so this step works to 0.75 ns, which the
+# constraints do not carry.
+set scan_controls [get_ports {scan_mode scan_en}]
+unset_case_analysis $scan_controls
+set_max_transition 0.75 [current_design]
+repair_design
+set_case_analysis 0 $scan_controls
+
+# SETUP REPAIR
+repair_timing -setup -verbose
+
+# HOLD REPAIR
+# Every macro address and data input needs hold delay at the fast corner. The margin
+# covers the difference between these estimates and the extracted parasitics. Scan
+# enable is freed so that the shift paths between neighbouring flops get repaired too.
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 $scan_enable
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUPPLY PINS
+# Clock buffers, gate clones and repair buffers come without supply connections.
+global_connect
+
+write_db $::env(FLOW_DIR)/4_cts.odb
+
+# REPORTS
+report_clock_tree 4_cts
+report_stage 4_cts

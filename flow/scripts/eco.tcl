@@ -1,0 +1,157 @@
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/stage_timing.tcl
+
+# DATABASE
+read_db $::env(FLOW_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# EXTRACTED TIMING
+# Nets that the repairs below change lose their extracted parasitics and fall back to
+# the placement estimate.
+estimate_parasitics -placement
+read_extracted_parasitics
+report_stage 5_3_before_eco
+
+# LAYOUT BEFORE REPAIR
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set cells_before [cell_states $block]
+set pins_before [net_pins $block]
+
+# REPAIR
+set scan_controls [get_ports {scan_mode scan_en}]
+unset_case_analysis $scan_controls
+repair_design
+set_case_analysis 0 $scan_controls
+repair_timing -setup -verbose
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# REMAINING HOLD MISSES
+# Hold repair buffers a pin where a short and a long path meet, as at the macro address
+# pins, and stops when the long path has no setup slack left. A delay cell then goes on
+# the short branch, before the pin of the hold path with the most setup slack.
+set hold_delays 0
+foreach endpoint [sta::endpoints] {
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set slack [get_property $endpoint slack_min]
+    if {$slack eq "" || $slack >= 0} break
+    set path [sta::vertex_worst_slack_path [lindex [$endpoint vertices] 0] min]
+    set best ""
+    set best_setup 1.0
+    foreach pin [$path pins] {
+      if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup > $best_setup} {
+        set best $pin
+        set best_setup $setup
+      }
+    }
+    if {$best eq ""} break
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $best \
+      -buffer_name hold_delay$hold_delays -net_name hold_delay
+    incr hold_delays
+  }
+}
+puts "ECO: $hold_delays delay cells on short branches"
+set_case_analysis 0 $scan_enable
+
+# Only new and resized cells move. Every other cell is locked through legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGED NETS
+# Every net that gained, lost or moved a pin loses its wires. The global route then
+# takes the wires of the other nets as they are and gives the changed ones new guides.
+# An incremental global route around the repairs stops on the routed database
+# (GRT-0703), because it looks for wires at the pins that the repairs moved.
+set changed {}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set changed $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+puts "ECO: [dict size $changed] nets to route again"
+
+if {[dict size $changed] > 0} {
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
+    -verbose 1
+
+  # Rerouted long nets can break the antenna rules again.
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
+      -verbose 1
+    incr antenna_rounds
+  }
+}
+check_antennas -report_file $reports/5_3_eco_antennas.rpt
+global_connect
+
+write_db $::env(FLOW_DIR)/5_eco.odb
+
+# REPORTS
+read_extracted_parasitics
+report_stage 5_3_eco
+report_clock_tree 5_3_eco

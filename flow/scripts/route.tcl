@@ -1,0 +1,65 @@
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/stage_timing.tcl
+
+# DATABASE
+read_db $::env(FLOW_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set reports $::env(FLOW_DIR)/reports
+
+# ROUTING LAYERS
+# Signals stay on Metal2 to Metal5 and reach Metal1 pins by vias. TopMetal1 and
+# TopMetal2 carry only the supply. Metal2 gives up most of its tracks to pin access,
+# which keeps the detailed router out of the crowded lowest layer. Metal3 keeps 70%,
+# because the integer register file needs the horizontal tracks (at half, the route
+# overflowed around it).
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# GLOBAL ROUTE
+# A route with overflow stops the stage. Its database is kept beside the congestion
+# report for the picture.
+pin_access
+if {[catch {global_route -congestion_iterations 100 -verbose \
+             -congestion_report_file $reports/5_1_congestion.rpt} message]} {
+  write_db $::env(FLOW_DIR)/5_1_grt_failed.odb
+  error $message
+}
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+write_db $::env(FLOW_DIR)/5_1_grt.odb
+
+# ANTENNAS
+# The margin leaves room for the longer wires of detailed routing.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
+  -drc_report_iter_step 5 -verbose 1
+
+# Diodes added after detailed routing need the router once more for their own wires.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
+    -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $reports/5_2_antennas.rpt
+global_connect
+
+# The database is written before extraction, which drops the router's patches.
+write_db $::env(FLOW_DIR)/5_route.odb
+
+# REPORTS
+read_extracted_parasitics
+report_stage 5_route
+report_clock_tree 5_route

@@ -1,0 +1,24 @@
+read_db $::env(FLOW_DIR)/5_route.odb
+
+# ROUTED CLOCK TREE
+# Only the macros and the routed clock nets are drawn. Signal wires cover the whole
+# band at this scale.
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    gui::highlight_net [$net getName] 0
+  }
+}
+
+set die [[ord::get_db_block] getDieArea]
+set area [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $edge}]
+save_image -area $area -width 1200 $::env(FLOW_DIR)/reports/route.png
+exit

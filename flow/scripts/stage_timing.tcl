@@ -1,0 +1,90 @@
+proc report_stage {stage} {
+  set reports $::env(FLOW_DIR)/reports
+  file mkdir $reports
+
+  # SLACK BY CORNER
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      set worst [sta::worst_slack -$side -scene $corner]
+      set total [sta::total_negative_slack -$side -scene $corner]
+      puts [format "%s %-4s %-5s WNS %8.3f ns  TNS %10.2f ns" $stage $corner $check $worst $total]
+    }
+  }
+
+  # PATHS
+  foreach group {clk cfg_clk asynchronous} {
+    report_checks -path_delay max -path_group $group -group_path_count 20 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_$group.rpt
+  }
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+      -format full_clock_expanded -digits 3 > $reports/${stage}_hold_$corner.rpt
+  }
+
+  # ELECTRICAL LIMITS
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 50 \
+    > $reports/${stage}_electrical.rpt
+  foreach {kind count} [list slew [sta::max_slew_violation_count] \
+                            capacitance [sta::max_capacitance_violation_count] \
+                            fanout [sta::max_fanout_violation_count]] {
+    puts "$stage $kind violations: $count"
+  }
+  report_design_area
+}
+
+# CLOCK ARRIVALS
+# Latency at each register and macro clock pin of one clock, late arrival of the rising
+# edge, which is the slow corner's.
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc report_clock_tree {stage} {
+  foreach clock {clk cfg_clk} {
+    set registers {}
+    set macros {}
+    dict for {pin arrival} [clock_arrivals $clock] {
+      if {[string match *A_CLK $pin]} {
+        lappend macros [list $pin $arrival]
+      } else {
+        lappend registers $arrival
+      }
+    }
+    set registers [lsort -real $registers]
+    set count [llength $registers]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / $count}]
+    puts [format "%s %s latency at %d registers: min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
+      $stage $clock $count [lindex $registers 0] $mean [lindex $registers end] \
+      [expr {[lindex $registers end] - [lindex $registers 0]}]]
+    foreach item $macros {
+      lassign $item pin arrival
+      puts [format "%s %s macro %s at %.3f ns, %+.3f ns from the register mean" \
+        $stage $clock $pin $arrival [expr {$arrival - $mean}]]
+    }
+  }
+  report_clock_skew -setup -digits 3
+  report_clock_latency -digits 3
+}
+
+# EXTRACTED PARASITICS
+# The kit's extraction rules, with the wire capacitance scaled to 1.12 at the slow corner
+# and 0.88 at the fast one, as sign-off reads them.
+proc read_extracted_parasitics {} {
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set spef $::env(FLOW_DIR)/parasitics.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set corner_spef $::env(FLOW_DIR)/parasitics_$corner.spef
+    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $corner_spef
+    read_spef -corner $corner $corner_spef
+  }
+}

@@ -8,7 +8,7 @@ The specification is in doc/plan.rst, the ports and ring registers in doc/interf
 
 ## Status
 
-The block is **not signed off**. The RTL, model, testbench, constraints and the flow through placement are complete at full size. The clock tree, routing, GDS and the full sign-off run are the next stage and have not been run on the committed design. The RTL is not frozen yet.
+The block is **not signed off**. The RTL, model, testbench, constraints and the flow through placement are complete at full size and checked on every landing. The stages after placement (clock tree, routing, timing ECO, fill, GDS) are scripted, and trial runs on an earlier placed database reached detailed routing (runs/cts_gate_clones.rst, runs/route_metal3.rst, runs/extraction_rc.rst): setup read -0.05 ns after the tree with estimated wires but -1.66 ns with extracted parasitics, so the routed block does not close yet. Neither `make signoff` nor the full `signoff run` has been run on the committed design, and the RTL is not frozen.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

@@ -798,7 +798,7 @@ The first synthesis of the full RTL (ORFS synthesis with the area script, ABC bu
      - 8,073
      - 1,090,941
 
-The plan assumed about 34,000 cells. Both counts lie far above it, and 16 registers come nearest, so ``MEDIA_REGS`` is 16. The sustained workload and every test case use m0 to m15. Most of the excess is in the register files (their read multiplexers alone are over 20,000 cells at 32 media registers), the bypass network and about 8,000 flops. The counts are from the synthesis runs of the run records, section Synthesis.
+The plan assumed about 34,000 cells. Both counts lie far above it, and 16 registers come nearest, so ``MEDIA_REGS`` is 16. The sustained workload and every test case use m0 to m15. Most of the excess is in the register files with their four read ports each, the bypass network and the 8,170 flops. The counts come from the run record "Synthesis at both ends of the media register range" (RTL of commit 1f4d6bc).
 
 Macro rows
 ~~~~~~~~~~

@@ -147,6 +147,14 @@ standard cell area without the eight macros (700,783 um2).
      - 0
      - 0
      - 1,484,319
+   * - `cts_register_tree <cts_register_tree.rst>`_
+     - clock tree, setup and hold repair
+     - -0.393
+     - -47.68
+     - +0.044
+     -
+     -
+     - 1,421,503
 
 The RTL changed between these runs, so their figures are not a series. The record of
 each run names what it was run on.

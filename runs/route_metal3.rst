@@ -128,8 +128,30 @@ The extracted figure has 1,816 failing endpoints. It led to the wire estimate of
 repair (``GRT-0703``, no segment at a moved pin), because an incremental global route
 was open around the repairs. It now repairs first and runs the global route afterwards.
 
+The placement of commit 2efb43f
+-------------------------------
+
+On the clock tree of `cts_register_tree <cts_register_tree.rst>`_ the route with Metal3
+at 0.3 ran all 100 extra iterations in 29 minutes and stopped with the congestion in
+the same place, over the integer register file:
+
+.. code-block:: text
+
+   Metal3          605997        372077           61.40%             1 /  0 /  4
+   Metal4          615081        207560           33.75%             1 /  1 /  3
+   Metal5          748276        298557           39.90%             1 /  0 / 10
+   Total          2219682       1024166           46.14%             3 /  1 / 17
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With Metal3 at 0.2 the short route of five iterations left 143 instead of 408, and the
+full route ended without overflow after 21 iterations (3 minutes 48 seconds). Metal3
+now keeps 80% of its tracks. The congestion iterations detour some nets of the register
+file widely. One of them joins two cells 133 um apart with 0.49 pF of wire, which made
+the worst path at the global route -3.42 ns against -0.42 ns for the next one.
+
 Not checked
 -----------
 
-Sign-off was not run on this database, and there is no GDS of it. The route was made
-on the RTL of the outline record, which has changed since.
+Sign-off was not run on these databases. The first route was made on the RTL of the
+outline record, which has changed since. The detours were not counted over the whole
+block.

@@ -5,14 +5,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/stage_timing.tcl
 read_db $::env(FLOW_DIR)/3_place.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
-
-# WIRE ESTIMATE
-# Extraction of the routed block, with the capacitance as sign-off scales it, gave 1.3
-# times the platform's estimate at the slow corner (1.4 times on nets over 0.1 pF) and
-# about the estimate itself at the fast corner. The tree and the repairs use those
-# figures, so that setup is not repaired short and hold is not repaired long.
-set_wire_rc -signal -corner slow -resistance 2.07259E-03 -capacitance [expr {1.3 * 1.73072E-04}]
-set_wire_rc -clock -corner slow -resistance 2.48603E-03 -capacitance [expr {1.3 * 1.44812E-04}]
+set_block_wire_estimate
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5
 set block [ord::get_db_block]
@@ -155,12 +148,25 @@ set ::clock_tree_built 1
 source $sdc_func
 report_clock_tree 4_1_tree
 
+# ELECTRICAL REPAIR
+# The clock gate clones leave each enable and test enable driving many gates. Test
+# enable is held by case analysis, and repair passes over held nets, so both scan
+# controls are freed for this step. The Liberty slew limit of 2.5 ns leaves slow nets
+# to the much slower setup repair, so this step works to 0.75 ns, which the
+# constraints do not carry.
+set scan_controls [get_ports {scan_mode scan_en}]
+unset_case_analysis $scan_controls
+set_max_transition 0.75 [current_design]
+repair_design
+set_case_analysis 0 $scan_controls
+
 # MACRO CLOCKS
 # The builder gives each macro a chain of delay buffers to match it to the registers.
 # A macro sits between its address registers and its output registers, and the tighter
 # side sets whether it should be clocked earlier or later. Every buffer taken off or
-# added moves the macro clock by about 0.1 ns. The macro stays within 0.55 ns of every
-# register, inside the skew limit of 0.6 ns.
+# added moves the macro clock by about 0.1 ns. A move never takes the other side below
+# zero slack, since repair can shorten the logic before a macro but not its read time.
+# The macro stays within 0.55 ns of every register, inside the skew limit of 0.6 ns.
 proc worst_slack_at {pins} {
   set worst 1e9
   foreach pin $pins {
@@ -196,6 +202,8 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   set read_slack [worst_slack_at $loads]
   set arrival [dict get $macro_arrivals [get_full_name $macro]/A_CLK]
   set moves [expr {int(round(($read_slack - $write_slack) / 2.0 / $step))}]
+  set moves [expr {min($moves, max(0, int(floor($read_slack / $step))))}]
+  set moves [expr {max($moves, -max(0, int(floor($write_slack / $step))))}]
   set moves [expr {min($moves, int(floor(($latest - $arrival) / $step)))}]
   set moves [expr {max($moves, int(ceil(($earliest - $arrival) / $step)))}]
 
@@ -227,20 +235,10 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_1_macros
 
-# ELECTRICAL REPAIR
-# The clock gate clones leave each enable and test enable driving many gates. Test
-# enable is held by case analysis, and repair passes over held nets, so both scan
-# controls are freed for this step. The Liberty slew limit of 2.5 ns leaves slow nets
-# to the much slower setup repair, so this step works to 0.75 ns, which the
-# constraints do not carry.
-set scan_controls [get_ports {scan_mode scan_en}]
-unset_case_analysis $scan_controls
-set_max_transition 0.75 [current_design]
-repair_design
-set_case_analysis 0 $scan_controls
-
 # SETUP REPAIR
-repair_timing -setup -verbose
+# Repair works on the worst 30% of the failing endpoints. On the full set it spent
+# another 30 minutes after the first 800 moves and gained 0.001 ns of WNS.
+repair_timing -setup -repair_tns 30 -verbose
 
 # HOLD REPAIR
 # Every macro address and data input needs hold delay at the fast corner. The margin

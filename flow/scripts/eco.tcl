@@ -6,10 +6,11 @@ read_db $::env(FLOW_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
+set_block_wire_estimate
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set block [ord::get_db_block]
@@ -45,12 +46,75 @@ proc net_pins {block} {
 set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 
-# REPAIR
+# CLOCK SKEW
+# The tree was balanced on estimated wires, and on the extracted block its registers
+# spread further. Every group of registers that arrives more than 0.5 ns before the
+# latest register or macro is clocked later by buffers ahead of its clock input. A
+# group is a clock gate with its registers, or a leaf buffer of registers clocked
+# directly. A group never becomes the latest.
+proc clock_group {pin} {
+  set group ""
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+      return [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} break
+    if {$group eq ""} {
+      set group $pin
+    }
+  }
+  return $group
+}
+
+set arrivals [dict values [clock_arrivals clk]]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set target [expr {$latest - 0.5}]
+set groups {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  set group [clock_group $pin]
+  if {$group eq ""} continue
+  set key [get_full_name $group]
+  if {![dict exists $groups $key]} {
+    dict set groups $key [list $group $arrival $arrival]
+  }
+  lassign [dict get $groups $key] group earliest last
+  dict set groups $key [list $group [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}]]
+}
+set step 0.1
+set lifted 0
+set skew_buffers 0
+dict for {key entry} $groups {
+  lassign $entry group earliest last
+  set count [expr {min(int(ceil(($target - $earliest) / $step)), int(floor(($latest - $last) / $step)))}]
+  if {$count <= 0} continue
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $group \
+      -buffer_name clock_skew_delay$skew_buffers -net_name clock_skew
+    incr skew_buffers
+  }
+  incr lifted
+}
+puts [format "ECO: clock from %.3f to %.3f ns, %d groups lifted with %d buffers" \
+  [tcl::mathfunc::min {*}$arrivals] $latest $lifted $skew_buffers]
+report_clock_tree 5_3_skew
+
+# ELECTRICAL REPAIR
+# Both scan controls are freed from case analysis, as after the tree.
 set scan_controls [get_ports {scan_mode scan_en}]
 unset_case_analysis $scan_controls
 repair_design
 set_case_analysis 0 $scan_controls
-repair_timing -setup -verbose
+
+# SETUP REPAIR
+# The worst 30% of the failing endpoints, as after the tree.
+repair_timing -setup -repair_tns 30 -verbose
+
+# HOLD REPAIR
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -84,6 +148,7 @@ foreach endpoint [sta::endpoints] {
 puts "ECO: $hold_delays delay cells on short branches"
 set_case_analysis 0 $scan_enable
 
+# DETAILED PLACEMENT
 # Only new and resized cells move. Every other cell is locked through legalization.
 set locked {}
 foreach inst [$block getInsts] {

@@ -12,12 +12,12 @@ set reports $::env(FLOW_DIR)/reports
 # ROUTING LAYERS
 # Signals stay on Metal2 to Metal5 and reach Metal1 pins by vias. TopMetal1 and
 # TopMetal2 carry only the supply. Metal2 gives up most of its tracks to pin access,
-# which keeps the detailed router out of the crowded lowest layer. Metal3 keeps 70%,
-# because the integer register file needs the horizontal tracks (at half, the route
-# overflowed around it).
+# which keeps the detailed router out of the crowded lowest layer. Metal3 keeps 80%,
+# because the integer register file needs the horizontal tracks (at half and at 70%,
+# the route overflowed around it).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

@@ -1,8 +1,9 @@
 read_db $::env(FLOW_DIR)/5_route.odb
 
 # ROUTED CLOCK TREE
-# Only the macros and the routed clock nets are drawn. Signal wires cover the whole
-# band at this scale.
+# Only the macros and the routed clock nets are drawn, since signal wires cover the
+# whole band at this scale. The trunk (the first four levels of the tree) has a color
+# of its own.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
@@ -13,9 +14,13 @@ gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    gui::highlight_net [$net getName] 0
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  set group 0
+  if {$driver eq "NULL" || [regexp {^clkbuf_[0-3](_[0-9]+)*_clk(_regs)?$} [[$driver getInst] getName]]} {
+    set group 1
   }
+  gui::highlight_net [$net getName] $group
 }
 
 set die [[ord::get_db_block] getDieArea]

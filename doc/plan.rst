@@ -520,22 +520,22 @@ Pipeline and latencies
      -
    * - E1
      - ALU, compare, branch resolve, address generation
-     - SIMD add and shift, Booth recoding and first compressor levels
+     - SIMD add and shift, Booth recoding, three carry-save levels (nine rows to three vectors)
      -
    * - E2
-     - D-cache tag and data read, outputs registered
-     - remaining compression, 40-bit accumulate
+     - D-cache tag and data read, outputs registered, predicate write
+     - last carry-save level beside the accumulator read, 40-bit accumulate, extract shift by multiples of 8
      -
    * - E3
      - tag compare, way select, load align
-     - extract shift, rounding, saturation
+     - rest of the extract shift (0 to 7), rounding, saturation
      -
    * - W
-     - register and predicate write
+     - register write
      - register write
      -
 
-A bundle issues when it enters E1. Every result is written in W, and results bypass from the E1, E2 and E3 stage registers and from W. Accumulators are written only in E2 (MAC, ACLR) and read only in E3 (EXT), so a younger MAC never races an older EXT. The table gives the issue distance, the number of cycles from the issue of a producer to the earliest issue of a consumer.
+A bundle issues when it enters E1. Every register result is written in W, and results bypass from the E1, E2 and E3 stage registers and from W. Accumulators are read and written only in E2 (MAC and ACLR write, MAC and EXT read), and each pipe holds one operation a stage, so a younger MAC never races an older EXT. The table gives the issue distance, the number of cycles from the issue of a producer to the earliest issue of a consumer.
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +565,8 @@ A bundle issues when it enters E1. Every result is written in W, and results byp
    * - taken branch, JAL, JALR or LOOP to the target bundle
      - E1
      - 6 (five lost cycles)
+
+The integer pipes apply the zero a operand of LUI and AUIPC and every immediate b operand in D, so an E1 operand passes only the bypass select. A PCMP result is registered in its pipe at the end of E1, and the predicate file takes it one cycle later. Until then every predicate read sees the registered result over the file, I1 over I0, so the issue distance stays 1.
 
 The requirements allow seven cycles from a MAC to a dependent operation and six from a load hit, against 4 and 3 here. D holds a bundle until every register, predicate and accumulator operand is available. D also holds a bundle for the store buffer and write queue (see Memory system), for a SPOP with the stream-in buffer empty and a SPUSH with the stream-out buffer full (see the interface document, section Stream), and holds a RDSTAT until every older load and MLW has left W, so that RDSTAT sees their NX flags.
 
@@ -940,9 +942,33 @@ After routing, no flop in the execution pipes drives more than 32 sinks, counted
    * - load result
      - about 72
      - one per file and one for the bypass
-   * - extract and accumulator selects
+   * - extract shift selects
      - 80
-     - one per lane half
+     - the shifts by 8, 16 and 32 in E2 and by 1, 2 and 4 in E3, one copy per third of a lane
+   * - media operand selects, subtract and move
+     - up to 65
+     - one per lane
+   * - media shift amount, left-shift reversals and extract controls
+     - up to 65
+     - one per byte
+   * - memory operation's pipe select in decode
+     - 138
+     - a one-hot pair for each 16 bits of address and store data, and one pair for the kind
+   * - I0 redirect, as the redirect address select
+     - 64
+     - one per 8 address bits
+   * - integer pipe selects of the stream word, operand inversion, jump address and shift result
+     - 33 to 65
+     - one per 16 bits, the inverted select of a multiplexer in a copy of its own
+   * - integer E1 operand selects
+     - 32
+     - one per 16 bits
+   * - integer result selects
+     - 32 to 34
+     - one per 8 bits, each the ALU select already combined with the result select
+   * - media read addresses in D
+     - 34, merged with the operation register
+     - kept apart from the operation register
 
 Registers whose loads spread along the block are cloned from placed timing: the issue valids, the miss stall, the bypass selects and the multiplier operands. The cloned registers are handed over with their per-stage slack. The fanout script runs on the synthesized netlist as well as the routed database.
 

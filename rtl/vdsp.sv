@@ -110,7 +110,8 @@ module vdsp #(
   logic [7:0]   fb_fault;
   logic [7:0]   fb_loop_last;
   logic [23:0]  fb_seq;
-  logic [3:0]   al_take;
+  logic [3:0]   al_offer;
+  logic         al_load;
   logic         ex_redirect;
   logic [31:0]  ex_redirect_addr;
   logic [2:0]   ex_redirect_seq;
@@ -196,7 +197,8 @@ module vdsp #(
     .fb_fault         (fb_fault),
     .fb_loop_last     (fb_loop_last),
     .fb_seq           (fb_seq),
-    .al_take          (al_take),
+    .al_offer         (al_offer),
+    .al_load          (al_load),
     .ex_redirect      (ex_redirect),
     .ex_redirect_addr (ex_redirect_addr),
     .ex_redirect_seq  (ex_redirect_seq),
@@ -234,7 +236,8 @@ module vdsp #(
     .fb_fault         (fb_fault),
     .fb_loop_last     (fb_loop_last),
     .fb_seq           (fb_seq),
-    .al_take          (al_take),
+    .al_offer         (al_offer),
+    .al_load          (al_load),
     .ex_redirect      (ex_redirect),
     .ex_redirect_addr (ex_redirect_addr),
     .ex_redirect_seq  (ex_redirect_seq),

@@ -16,7 +16,8 @@ module vdsp_align
   input  logic [3:0]   fb_fault,       // operations 0 to 3 of the buffer
   input  logic [3:0]   fb_loop_last,
   input  logic [2:0]   fb_seq,
-  output logic [3:0]   al_take,
+  output logic [3:0]   al_offer,       // operations of the bundle to D, 0 if none
+  output logic         al_load,
 
   // D STAGE CONTROL
   input  logic         d_load,      // D takes a new bundle this cycle
@@ -61,7 +62,7 @@ module vdsp_align
 );
 
   logic [31:0] op [4];
-  op_info_t    info [4];
+  op_info_t [3:0] info;
   logic [3:0]  end_bit;
   logic [3:0]  present;
   logic [3:0]  window;
@@ -112,7 +113,9 @@ module vdsp_align
   assign in_bundle[2] = window[2] && (length > 3'd2);
   assign in_bundle[3] = window[3] && (length > 3'd3);
 
-  assign al_take = (ready && d_load) ? {1'b0, length} : 4'd0;
+  // Fetch shifts its buffer by the offer when D loads, and takes the load late
+  assign al_offer = ready ? {1'b0, length} : 4'd0;
+  assign al_load = d_load;
 
   // BUNDLE RULES
   logic [3:0] is_int;
@@ -188,12 +191,12 @@ module vdsp_align
       int_second[i] = 1'b0;
       media_first[i] = is_media[i];
       media_second[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        if (is_int[j]) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && is_int[j]) begin
           int_first[i] = 1'b0;
           int_second[i] = is_int[i];
         end
-        if (is_media[j]) begin
+        if (j < i && is_media[j]) begin
           media_first[i] = 1'b0;
           media_second[i] = is_media[i];
         end
@@ -369,12 +372,16 @@ module vdsp_align
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
+      logic [31:1]           int_hit;
+      logic [MEDIA_REGS-1:0] media_hit;
       for (int r = 1; r < 32; r++) begin
-        int_select[port][r] = int_addr[port] == 5'(r);
+        int_hit[r] = int_addr[port] == 5'(r);
       end
       for (int r = 0; r < MEDIA_REGS; r++) begin
-        media_select[port][r] = media_addr[port] == 5'(r);
+        media_hit[r] = media_addr[port] == 5'(r);
       end
+      int_select[port] = int_hit;
+      media_select[port] = media_hit;
     end
   end
 
@@ -421,7 +428,6 @@ module vdsp_align
     d_int_addr <= int_addr;
     d_int_select <= int_select;
     d_int_used <= int_used;
-    d_media_addr <= media_addr;
     d_media_select <= media_select;
     d_media_used <= media_used;
     d_reader <= reader_present;
@@ -435,6 +441,13 @@ module vdsp_align
     d_spush_pred <= spush_pred;
     d_halt <= halt;
     d_halt_pred <= halt_pred;
+  end
+
+  // The media read addresses of M0 and of M1's first port equal fields of d_m0_op and
+  // d_m1_op. They are kept apart so that the bypass compares do not load the operation
+  // registers.
+  (* keep *) always_ff @(posedge d_clk) begin
+    d_media_addr <= media_addr;
   end
 
 endmodule

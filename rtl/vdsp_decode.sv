@@ -105,6 +105,7 @@ module vdsp_decode
   // E1 RESULTS OF THE INTEGER PIPES
   input  logic [1:0]        e1_control,
   input  logic [1:0]        e2_redirect,       // registered at the end of E1
+  input  logic [3:0]        e2_redirect_select, // copies of the I0 redirect, one per 8 address bits
   input  logic [1:0][31:0]  e2_redirect_addr,
   input  logic [1:0]        e2_loop_set,
   input  logic [1:0]        e2_loop_clear,
@@ -117,11 +118,9 @@ module vdsp_decode
   input  logic [1:0][31:0]  e1_mem_address,
   input  logic [1:0][31:0]  e1_mem_data,
   input  logic [1:0]        e1_spop_remove,
-  input  logic [1:0]        e1_pcmp,
-  input  logic [1:0][2:0]   e1_pd,
-  input  logic [1:0][2:0]   e1_pn,
-  input  logic [1:0]        e1_compare,
   input  logic [1:0][7:0]   e1_pcmp_targets,
+  input  logic [1:0][7:1]   e2_pred_write,     // compare results registered at the end of E1
+  input  logic [1:0][7:1]   e2_pred_value,
   input  logic [1:0]        e1_rdstat_clear,
 
   // E1 RESULTS OF THE MEDIA PIPES
@@ -232,6 +231,7 @@ module vdsp_decode
       logic [5:0] hit;
       logic [5:0] pick;
       logic       taken;
+      int_late_t  late;
       r = irf_read_addr[port];
       for (int k = 0; k < 2; k++) begin
         hit[k] = e2_int_wen[1-k] && (e2_dest[1-k] == r);
@@ -247,11 +247,11 @@ module vdsp_decode
       for (int k = 0; k < 6; k++) begin
         int_value[port] = int_value[port] | ({32{pick[k]}} & int_source[k]);
       end
-      int_late[port].e2_i1 = int_used[port] && e1_int_wen[1] && (e1_dest[1] == r);
-      int_late[port].e2_i0 = int_used[port] && e1_int_wen[0] && (e1_dest[0] == r) && !int_late[port].e2_i1;
-      int_late[port].w_load = int_used[port] && (|(pick[3:2] & int_source_late[3:2]))
-                              && !int_late[port].e2_i1 && !int_late[port].e2_i0;
-      int_late[port].d_value = !int_late[port].e2_i1 && !int_late[port].e2_i0 && !int_late[port].w_load;
+      late.e2_i1 = int_used[port] && e1_int_wen[1] && (e1_dest[1] == r);
+      late.e2_i0 = int_used[port] && e1_int_wen[0] && (e1_dest[0] == r) && !late.e2_i1;
+      late.w_load = int_used[port] && (|(pick[3:2] & int_source_late[3:2])) && !late.e2_i1 && !late.e2_i0;
+      late.d_value = !late.e2_i1 && !late.e2_i0 && !late.w_load;
+      int_late[port] = late;
       int_hold[port] = int_used[port] && ((e1_write_int[0] && (e1_dest[0] == r) && e1_late[0])
                                           || (e1_write_int[1] && (e1_dest[1] == r) && e1_late[1])
                                           || (|(pick[1:0] & int_source_late[1:0])));
@@ -261,7 +261,14 @@ module vdsp_decode
   // MEDIA OPERAND BYPASS
   // Sources newest first: E2, E3 and W, each in the order I1, I0, M1, M0, then the file.
   // At most one integer-class writer is in a bundle, and it wins over M1, which wins over M0.
-  localparam int ORDER [4] = '{1, 0, 3, 2};
+  function automatic int order(int k);
+    case (k)
+      0: return 1;
+      1: return 0;
+      2: return 3;
+      default: return 2;
+    endcase
+  endfunction
 
   logic [11:0][31:0] media_source;
   logic [7:0]        media_source_late;
@@ -271,11 +278,11 @@ module vdsp_decode
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      media_source[k] = e2_result[ORDER[k]];
-      media_source[4+k] = e3_result[ORDER[k]];
-      media_source[8+k] = w_result[ORDER[k]];
-      media_source_late[k] = e2_late[ORDER[k]];
-      media_source_late[4+k] = e3_late[ORDER[k]];
+      media_source[k] = e2_result[order(k)];
+      media_source[4+k] = e3_result[order(k)];
+      media_source[8+k] = w_result[order(k)];
+      media_source_late[k] = e2_late[order(k)];
+      media_source_late[4+k] = e3_late[order(k)];
     end
   end
 
@@ -289,11 +296,12 @@ module vdsp_decode
       logic [3:0]  e1_pick;
       logic        e1_taken;
       logic [3:0]  w_late;
+      media_late_t late;
       r = mrf_read_addr[port];
       for (int k = 0; k < 4; k++) begin
-        hit[k] = e2_media_wen[ORDER[k]] && (e2_dest[ORDER[k]] == r);
-        hit[4+k] = e3_media_wen[ORDER[k]] && (e3_dest[ORDER[k]] == r);
-        hit[8+k] = w_media_wen[ORDER[k]] && (w_dest[ORDER[k]] == r);
+        hit[k] = e2_media_wen[order(k)] && (e2_dest[order(k)] == r);
+        hit[4+k] = e3_media_wen[order(k)] && (e3_dest[order(k)] == r);
+        hit[8+k] = w_media_wen[order(k)] && (w_dest[order(k)] == r);
       end
       taken = 1'b0;
       for (int k = 0; k < 12; k++) begin
@@ -309,18 +317,19 @@ module vdsp_decode
       end
       e1_taken = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        e1_pick[ORDER[k]] = e1_hit[ORDER[k]] && e1_media_wen[ORDER[k]] && !e1_taken;
-        e1_taken = e1_taken || e1_pick[ORDER[k]];
+        e1_pick[order(k)] = e1_hit[order(k)] && e1_media_wen[order(k)] && !e1_taken;
+        e1_taken = e1_taken || e1_pick[order(k)];
       end
       w_late = (media_used[port] && !e1_taken) ? pick[7:4] & media_source_late[7:4] : 4'd0;
-      media_late[port].e2_i0 = e1_pick[0];
-      media_late[port].e2_i1 = e1_pick[1];
-      media_late[port].e2_m0 = e1_pick[2];
-      media_late[port].e2_m1 = e1_pick[3];
-      media_late[port].w_load = w_late[0] || w_late[1];
-      media_late[port].w_m1 = w_late[2];
-      media_late[port].w_m0 = w_late[3];
-      media_late[port].d_value = !e1_taken && !(|w_late);
+      late.e2_i0 = e1_pick[0];
+      late.e2_i1 = e1_pick[1];
+      late.e2_m0 = e1_pick[2];
+      late.e2_m1 = e1_pick[3];
+      late.w_load = w_late[0] || w_late[1];
+      late.w_m1 = w_late[2];
+      late.w_m0 = w_late[3];
+      late.d_value = !e1_taken && !(|w_late);
+      media_late[port] = late;
       media_hold[port] = (|(e1_hit & e1_late)) || (media_used[port] && (|(pick[3:0] & media_source_late[3:0])));
     end
   end
@@ -383,10 +392,13 @@ module vdsp_decode
   assign m0_capture = d_go && d_m0_valid;
   assign m1_capture = d_go && (d_m1_valid || d_reader);
 
-  assign i0_a = int_value[0];
-  assign i0_b = int_value[1];
-  assign i1_a = int_value[2];
-  assign i1_b = int_value[3];
+  // The zero a of LUI and AUIPC and the immediate b are applied here, so the E1 operands
+  // carry no multiplexer of their own. These operations read no register in those ports,
+  // so their E1 selects always take the D value.
+  assign i0_a = i0_ctrl.a_zero ? 32'd0 : int_value[0];
+  assign i0_b = i0_ctrl.b_imm ? i0_ctrl.imm : int_value[1];
+  assign i1_a = i1_ctrl.a_zero ? 32'd0 : int_value[2];
+  assign i1_b = i1_ctrl.b_imm ? i1_ctrl.imm : int_value[3];
   assign i0_late_a = int_late[0];
   assign i0_late_b = int_late[1];
   assign i1_late_a = int_late[2];
@@ -640,7 +652,8 @@ module vdsp_decode
   logic [2:0]  e1_spush_pred;
   logic        e1_halt_op;
   logic [2:0]  e1_halt_pred;
-  logic        e1_mem_pipe;     // I1 holds the memory operation
+  logic        d_mem_pipe;      // I1 holds the memory operation
+  logic [7:0]  d_mem_select;
   logic [7:0]  e1_mem_select;   // its predicate, one-hot, zero without a memory operation
   logic        e2_valid;
   logic [31:0] e2_addr;
@@ -703,7 +716,6 @@ module vdsp_decode
     e1_spush_pred <= d_spush_pred;
     e1_halt_op <= d_halt;
     e1_halt_pred <= d_halt_pred;
-    e1_mem_pipe <= d_mem_pipe;
     e1_mem_select <= d_mem_select;
   end
 
@@ -742,7 +754,10 @@ module vdsp_decode
 
   assign loop_pipe = e2_loop_set[1] || e2_loop_clear[1];
   assign ex_redirect = |e2_redirect;
-  assign ex_redirect_addr = e2_redirect[0] ? e2_redirect_addr[0] : e2_redirect_addr[1];
+  for (genvar i = 0; i < 4; i++) begin : g_redirect_addr
+    assign ex_redirect_addr[8*i +: 8] = e2_redirect_select[i] ? e2_redirect_addr[0][8*i +: 8]
+                                                             : e2_redirect_addr[1][8*i +: 8];
+  end
   assign ex_loop_set = |e2_loop_set;
   assign ex_loop_clear = |e2_loop_clear;
   assign ex_loop_start = e2_loop_start[loop_pipe];
@@ -767,9 +782,6 @@ module vdsp_decode
   // LSU REQUEST
   // The memory operation's pipe and predicate come from D, so the D-cache enables and
   // address selects never wait for the pipes. A bundle has at most one memory operation.
-  logic       mem_pipe;
-  logic       d_mem_pipe;
-  logic [7:0] d_mem_select;
 
   assign d_mem_pipe = d_i1_valid && i1_ctrl.mem;
 
@@ -782,12 +794,43 @@ module vdsp_decode
     end
   end
 
-  assign mem_pipe = e1_mem_pipe;
   assign e1_mem_valid = e1_valid && (|(e1_mem_select & pred_file)) && !w_fault && !e1_squash;
-  assign e1_mem_op = e1_mem_kind[mem_pipe];
-  assign e1_mem_nx = e1_mem_nonexcepting[mem_pipe];
-  assign e1_mem_addr = e1_mem_address[mem_pipe];
-  assign e1_mem_wdata = e1_mem_data[mem_pipe];
+
+  // The pipe select is held in a pair of one-hot copies for each load group: address and
+  // data in 16-bit halves, and the kind with the nx flag.
+  logic [4:0] mem_from_i0;
+  logic [4:0] mem_from_i1;
+
+  for (genvar i = 0; i < 5; i++) begin : g_mem_select
+    (* keep *) logic from_i0;
+    (* keep *) logic from_i1;
+
+    (* keep *) always_ff @(posedge e1_clk) begin
+      from_i0 <= !d_mem_pipe;
+    end
+
+    (* keep *) always_ff @(posedge e1_clk) begin
+      from_i1 <= d_mem_pipe;
+    end
+
+    assign mem_from_i0[i] = from_i0;
+    assign mem_from_i1[i] = from_i1;
+  end
+
+  function automatic logic [15:0] mem_pick(logic from_i0, logic from_i1, logic [15:0] i0, logic [15:0] i1);
+    return ({16{from_i0}} & i0) | ({16{from_i1}} & i1);
+  endfunction
+
+  assign e1_mem_addr[15:0] = mem_pick(mem_from_i0[0], mem_from_i1[0], e1_mem_address[0][15:0],
+                                      e1_mem_address[1][15:0]);
+  assign e1_mem_addr[31:16] = mem_pick(mem_from_i0[1], mem_from_i1[1], e1_mem_address[0][31:16],
+                                       e1_mem_address[1][31:16]);
+  assign e1_mem_wdata[15:0] = mem_pick(mem_from_i0[2], mem_from_i1[2], e1_mem_data[0][15:0],
+                                       e1_mem_data[1][15:0]);
+  assign e1_mem_wdata[31:16] = mem_pick(mem_from_i0[3], mem_from_i1[3], e1_mem_data[0][31:16],
+                                        e1_mem_data[1][31:16]);
+  assign e1_mem_op = ({4{mem_from_i0[4]}} & e1_mem_kind[0]) | ({4{mem_from_i1[4]}} & e1_mem_kind[1]);
+  assign e1_mem_nx = (mem_from_i0[4] && e1_mem_nonexcepting[0]) || (mem_from_i1[4] && e1_mem_nonexcepting[1]);
 
   // STREAM
   assign e1_pop = (|e1_spop_remove) && !stall && !w_fault && !e1_squash;
@@ -799,27 +842,24 @@ module vdsp_decode
   assign ev_macs = (stall || e1_squash) ? 3'd0 : {e1_mac[0] && e1_mac[1], e1_mac[0] ^ e1_mac[1], 1'b0};
 
   // PREDICATE FILE
-  // Compares write at the end of E1, so the next bundle reads them in its own E1.
+  // The pipes register their compare results at the end of E1 and the file takes them one
+  // cycle later. Every read sees the pending results over the file, I1 over I0.
   logic [7:1] pred;
+  logic [7:1] pred_view;
+
+  assign pred_view = (e2_pred_write[1] & e2_pred_value[1])
+                   | (~e2_pred_write[1] & e2_pred_write[0] & e2_pred_value[0])
+                   | (~e2_pred_write[1] & ~e2_pred_write[0] & pred);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pred <= '0;
-    end else if (!stall && !kill_e1) begin
-      for (int p = 0; p < 2; p++) begin
-        if (e1_pcmp[p]) begin
-          if (e1_pd[p] != 3'd0) begin
-            pred[e1_pd[p]] <= e1_compare[p];
-          end
-          if (e1_pn[p] != 3'd0) begin
-            pred[e1_pn[p]] <= !e1_compare[p];
-          end
-        end
-      end
+    end else begin
+      pred <= pred_view;
     end
   end
 
-  assign pred_file = {pred, 1'b1};
+  assign pred_file = {pred_view, 1'b1};
 
   // STATUS FLAGS
   logic nx_event;

@@ -19,7 +19,8 @@ module vdsp_exec
   input  logic [7:0]   fb_loop_last,
   input  logic [23:0]  fb_seq,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]   al_take,
+  output logic [3:0]   al_offer,
+  output logic         al_load,
   output logic         ex_redirect,
   output logic [31:0]  ex_redirect_addr,
   output logic [2:0]   ex_redirect_seq,
@@ -100,6 +101,8 @@ module vdsp_exec
   logic [2:0]      d_spush_pred;
   logic            d_halt;
   logic [2:0]      d_halt_pred;
+  logic [3:0][31:1]           irf_read_select;
+  logic [3:0][MEDIA_REGS-1:0] mrf_read_select;
 
   vdsp_align #(
     .MEDIA_REGS (MEDIA_REGS)
@@ -114,7 +117,8 @@ module vdsp_exec
     .fb_fault      (fb_fault[3:0]),
     .fb_loop_last  (fb_loop_last[3:0]),
     .fb_seq        (fb_seq[2:0]),
-    .al_take       (al_take),
+    .al_offer      (al_offer),
+    .al_load       (al_load),
     .d_load        (d_load),
     .d_flush       (d_flush),
     .d_valid       (d_valid),
@@ -153,9 +157,7 @@ module vdsp_exec
   );
 
   // REGISTER FILES
-  logic [3:0][31:1] irf_read_select;
   logic [3:0][31:0] irf_read_data;
-  logic [3:0][MEDIA_REGS-1:0] mrf_read_select;
   logic [3:0][31:0] mrf_read_data;
   logic [1:0]       irf_write_enable;
   logic [1:0][4:0]  irf_write_addr;
@@ -250,6 +252,9 @@ module vdsp_exec
   logic [1:0]       e1_control;
   logic             e1_squash;
   logic [1:0]       e2_redirect;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][3:0]  e2_redirect_select;     // I1 has none
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][31:0] e2_redirect_addr;
   logic [1:0]       e2_loop_set;
   logic [1:0]       e2_loop_clear;
@@ -262,11 +267,9 @@ module vdsp_exec
   logic [1:0][31:0] e1_mem_address;
   logic [1:0][31:0] e1_mem_data;
   logic [1:0]       e1_spop_remove;
-  logic [1:0]       e1_pcmp;
-  logic [1:0][2:0]  e1_pd;
-  logic [1:0][2:0]  e1_pn;
-  logic [1:0]       e1_compare;
   logic [1:0][7:0]  e1_pcmp_targets;
+  logic [1:0][7:1]  e2_pred_write;
+  logic [1:0][7:1]  e2_pred_value;
   logic [1:0]       e1_rdstat_clear;
   logic [1:0]       e1_mac;
   logic [1:0]       e1_spush;
@@ -372,6 +375,7 @@ module vdsp_exec
     .m1_late_b           (m1_late_b),
     .e1_control          (e1_control),
     .e2_redirect         (e2_redirect),
+    .e2_redirect_select  (e2_redirect_select[0]),
     .e2_redirect_addr    (e2_redirect_addr),
     .e2_loop_set         (e2_loop_set),
     .e2_loop_clear       (e2_loop_clear),
@@ -384,11 +388,9 @@ module vdsp_exec
     .e1_mem_address      (e1_mem_address),
     .e1_mem_data         (e1_mem_data),
     .e1_spop_remove      (e1_spop_remove),
-    .e1_pcmp             (e1_pcmp),
-    .e1_pd               (e1_pd),
-    .e1_pn               (e1_pn),
-    .e1_compare          (e1_compare),
     .e1_pcmp_targets     (e1_pcmp_targets),
+    .e2_pred_write       (e2_pred_write),
+    .e2_pred_value       (e2_pred_value),
     .e1_rdstat_clear     (e1_rdstat_clear),
     .e1_mac              (e1_mac),
     .e1_spush            (e1_spush),
@@ -440,20 +442,37 @@ module vdsp_exec
   logic [1:0][31:0] int_rf_high;
   logic [1:0][31:0] media_port_data;
   logic [1:0][1:0]  media_port_select;
+  logic [1:0]       int_issue;
+  logic [1:0]       int_capture;
+  int_ctrl_t [1:0]  int_ctrl;
+  logic [1:0][31:0] int_a;
+  logic [1:0][31:0] int_b;
+  int_late_t [1:0]  int_late_a;
+  int_late_t [1:0]  int_late_b;
+
+  assign int_issue = {i1_issue, i0_issue};
+  assign int_capture = {i1_capture, i0_capture};
+  assign int_ctrl = {i1_ctrl, i0_ctrl};
+  assign int_a = {i1_a, i0_a};
+  assign int_b = {i1_b, i0_b};
+  assign int_late_a = {i1_late_a, i0_late_a};
+  assign int_late_b = {i1_late_b, i0_late_b};
 
   for (genvar p = 0; p < 2; p++) begin : g_ipipe
-    vdsp_ipipe u_ipipe (
+    vdsp_ipipe #(
+      .REDIRECT_SELECT (p == 0)
+    ) u_ipipe (
       .clk                 (clk),
       .rst_n               (rst_n),
       .scan_mode           (scan_mode),
       .stall               (stall),
-      .issue               (p == 0 ? i0_issue : i1_issue),
-      .capture             (p == 0 ? i0_capture : i1_capture),
-      .d_ctrl              (p == 0 ? i0_ctrl : i1_ctrl),
-      .d_a                 (p == 0 ? i0_a : i1_a),
-      .d_b                 (p == 0 ? i0_b : i1_b),
-      .d_late_a            (p == 0 ? i0_late_a : i1_late_a),
-      .d_late_b            (p == 0 ? i0_late_b : i1_late_b),
+      .issue               (int_issue[p]),
+      .capture             (int_capture[p]),
+      .d_ctrl              (int_ctrl[p]),
+      .d_a                 (int_a[p]),
+      .d_b                 (int_b[p]),
+      .d_late_a            (int_late_a[p]),
+      .d_late_b            (int_late_b[p]),
       .kill_e1             (kill_e1),
       .kill_e2             (kill_e2),
       .kill_w              (kill_w),
@@ -475,6 +494,7 @@ module vdsp_exec
       .e1_nx_load          (e1_nx_load[p]),
       .e1_control          (e1_control[p]),
       .e2_redirect         (e2_redirect[p]),
+      .e2_redirect_select  (e2_redirect_select[p]),
       .e2_redirect_addr    (e2_redirect_addr[p]),
       .e2_loop_set         (e2_loop_set[p]),
       .e2_loop_clear       (e2_loop_clear[p]),
@@ -487,11 +507,9 @@ module vdsp_exec
       .e1_mem_address      (e1_mem_address[p]),
       .e1_mem_data         (e1_mem_data[p]),
       .e1_spop_remove      (e1_spop_remove[p]),
-      .e1_pcmp             (e1_pcmp[p]),
-      .e1_pd               (e1_pd[p]),
-      .e1_pn               (e1_pn[p]),
-      .e1_compare          (e1_compare[p]),
       .e1_pcmp_targets     (e1_pcmp_targets[p]),
+      .e2_pred_write       (e2_pred_write[p]),
+      .e2_pred_value       (e2_pred_value[p]),
       .e1_rdstat_clear     (e1_rdstat_clear[p]),
       .e2_int_wen          (e2_int_wen[p]),
       .e2_media_wen        (e2_media_wen[p]),
@@ -521,6 +539,21 @@ module vdsp_exec
   logic [1:0]       media_pipe_write;
   logic [1:0][31:0] media_pipe_low;
   logic [1:0][31:0] media_pipe_high;
+  logic [1:0]         media_issue;
+  logic [1:0]         media_capture;
+  media_ctrl_t [1:0]  media_ctrl;
+  logic [1:0][31:0]   media_a;
+  logic [1:0][31:0]   media_b;
+  media_late_t [1:0]  media_late_a;
+  media_late_t [1:0]  media_late_b;
+
+  assign media_issue = {m1_issue, m0_issue};
+  assign media_capture = {m1_capture, m0_capture};
+  assign media_ctrl = {m1_ctrl, m0_ctrl};
+  assign media_a = {m1_a, m0_a};
+  assign media_b = {m1_b, m0_b};
+  assign media_late_a = {m1_late_a, m0_late_a};
+  assign media_late_b = {m1_late_b, m0_late_b};
 
   for (genvar p = 0; p < 2; p++) begin : g_mpipe
     vdsp_mpipe u_mpipe (
@@ -528,13 +561,13 @@ module vdsp_exec
       .rst_n             (rst_n),
       .scan_mode         (scan_mode),
       .stall             (stall),
-      .issue             (p == 0 ? m0_issue : m1_issue),
-      .capture           (p == 0 ? m0_capture : m1_capture),
-      .d_ctrl            (p == 0 ? m0_ctrl : m1_ctrl),
-      .d_a               (p == 0 ? m0_a : m1_a),
-      .d_b               (p == 0 ? m0_b : m1_b),
-      .d_late_a          (p == 0 ? m0_late_a : m1_late_a),
-      .d_late_b          (p == 0 ? m0_late_b : m1_late_b),
+      .issue             (media_issue[p]),
+      .capture           (media_capture[p]),
+      .d_ctrl            (media_ctrl[p]),
+      .d_a               (media_a[p]),
+      .d_b               (media_b[p]),
+      .d_late_a          (media_late_a[p]),
+      .d_late_b          (media_late_b[p]),
       .kill_e1           (kill_e1),
       .kill_e2           (kill_e2),
       .kill_w            (kill_w),
@@ -576,13 +609,10 @@ module vdsp_exec
   assign irf_write_low = int_rf_low;
   assign irf_write_high = int_rf_high;
 
-  always_comb begin
-    media_port = '0;
-    for (int p = 0; p < 2; p++) begin
-      media_port[31:16] = media_port[31:16] | ({16{media_port_select[p][1]}} & media_port_data[p][31:16]);
-      media_port[15:0] = media_port[15:0] | ({16{media_port_select[p][0]}} & media_port_data[p][15:0]);
-    end
-  end
+  assign media_port[31:16] = ({16{media_port_select[0][1]}} & media_port_data[0][31:16])
+                           | ({16{media_port_select[1][1]}} & media_port_data[1][31:16]);
+  assign media_port[15:0] = ({16{media_port_select[0][0]}} & media_port_data[0][15:0])
+                          | ({16{media_port_select[1][0]}} & media_port_data[1][15:0]);
   assign mrf_write_enable = {|media_rf_write, media_pipe_write};
   assign mrf_write_addr = {w_media_wen[1] ? w_dest[1] : w_dest[0], w_dest[3], w_dest[2]};
   assign mrf_write_low = {media_port, media_pipe_low};

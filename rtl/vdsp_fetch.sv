@@ -13,7 +13,8 @@ module vdsp_fetch (
   output logic [7:0]   fb_fault,
   output logic [7:0]   fb_loop_last,
   output logic [23:0]  fb_seq,
-  input  logic [3:0]   al_take,
+  input  logic [3:0]   al_offer,       // operations of the bundle A holds, 0 if none
+  input  logic         al_load,        // D takes it, late in the cycle
 
   // REDIRECT AND LOOP, REGISTERED AT THE END OF E1
   input  logic         ex_redirect,
@@ -324,19 +325,29 @@ module vdsp_fetch (
   // A line that does not fit the buffer is dropped and fetched again one cycle later. The
   // late take count then reaches only the valid flops of F1 and F2, never the P state or
   // the macro address.
-  logic [3:0]  remain;
+  // Each outcome of the take is formed from registers, and the late load from D only
+  // chooses between them.
+  logic [2:0]  take;
+  logic [3:0]  remain_kept;
+  logic [3:0]  remain_taken;
   logic [2:0]  line_ops;
   logic        f2_deliver;
   logic        f2_miss;
+  logic        write_kept;
+  logic        write_taken;
   logic        f2_write;
   logic        f2_drop;
   logic        refill_start;
 
-  assign remain       = fb_count - al_take;
+  assign take         = al_load ? al_offer[2:0] : 3'd0;
+  assign remain_kept  = fb_count;
+  assign remain_taken = fb_count - al_offer;
   assign line_ops     = 3'd4 - {1'b0, f2_offset};
   assign f2_deliver   = f2_valid && !redirect_q && (f2_hit || f2_fault);
   assign f2_miss      = f2_valid && !redirect_q && !f2_hit && !f2_fault;
-  assign f2_write     = f2_deliver && ({1'b0, remain} + {2'b00, line_ops} <= 5'd8);
+  assign write_kept   = f2_deliver && ({1'b0, remain_kept} + {2'b00, line_ops} <= 5'd8);
+  assign write_taken  = f2_deliver && ({1'b0, remain_taken} + {2'b00, line_ops} <= 5'd8);
+  assign f2_write     = al_load ? write_taken : write_kept;
   assign f2_drop      = f2_deliver && !f2_write;
   assign refill_start = f2_miss;
 
@@ -370,7 +381,7 @@ module vdsp_fetch (
       if (redirect_q)
         expected_take <= 3'd4;
       else if (fb_count != 4'd0)
-        expected_take <= al_take[2:0];
+        expected_take <= take;
 
       if (!started && icache_ready && dcache_ready) begin
         started  <= 1'b1;
@@ -509,10 +520,6 @@ module vdsp_fetch (
   logic [2:0]  next_seq_tag [8];
   logic [3:0]  next_count;
   logic [31:0] next_addr;
-  logic        jump_found;
-  logic [1:0]  jump_index;
-  logic [1:0]  jump_step;
-  logic [2:0]  take_sum;
   logic [27:0] head_next_line;
 
   assign head_next_line = fb_addr[31:4] + 28'd1;
@@ -545,46 +552,75 @@ module vdsp_fetch (
     end
   end
 
-  always_comb begin
-    next_count = redirect_q ? 4'd0 : remain + (f2_write ? {1'b0, line_ops} : 4'd0);
-
-    for (int slot = 0; slot < 8; slot++) begin
-      next_op[slot]      = merged_op[slot];
-      next_fault[slot]   = merged_fault[slot];
-      next_last[slot]    = merged_last[slot];
-      next_jump[slot]    = merged_jump[slot];
-      next_seq_tag[slot] = merged_seq[slot];
-      for (int shift = 1; shift <= 4; shift++) begin
-        if (al_take == 4'(shift)) begin
-          next_op[slot]      = merged_op[slot + shift];
-          next_fault[slot]   = merged_fault[slot + shift];
-          next_last[slot]    = merged_last[slot + shift];
-          next_jump[slot]    = merged_jump[slot + shift];
-          next_seq_tag[slot] = merged_seq[slot + shift];
-        end
-      end
-    end
-
+  // Address of the new head for a given take
+  function automatic logic [31:0] head_addr(logic [3:0] count, logic [3:0] remain, logic write,
+                                            logic [31:0] addr, logic [27:0] addr_next_line, logic [7:0] jump,
+                                            logic [27:0] start_line, logic [27:0] line, logic [1:0] offset,
+                                            logic redirect);
+    logic       jump_found;
+    logic [1:0] jump_index;
+    logic [1:0] jump_step;
+    logic [2:0] take_sum;
     jump_found = 1'b0;
     jump_index = 2'd0;
     for (int slot = 1; slot <= 4; slot++) begin
-      if (4'(slot) <= al_take && buffer_jump[slot]) begin
+      if (4'(slot) <= count && jump[slot]) begin
         jump_found = 1'b1;
         jump_index = 2'(slot);
       end
     end
 
     // The take count only selects between sums formed from registers
-    take_sum = {1'b0, fb_addr[3:2]} + al_take[2:0];
-    jump_step = al_take[1:0] - jump_index;
-    if (redirect_q || (remain == 4'd0 && !f2_write))
-      next_addr = fb_addr;
+    take_sum = {1'b0, addr[3:2]} + count[2:0];
+    jump_step = count[1:0] - jump_index;
+    if (redirect || (remain == 4'd0 && !write))
+      return addr;
     else if (remain == 4'd0)
-      next_addr = {f2_line, f2_offset, 2'b00};
+      return {line, offset, 2'b00};
     else if (jump_found)
-      next_addr = {loop_start_line, jump_step, 2'b00};
+      return {start_line, jump_step, 2'b00};
+    return {take_sum[2] ? addr_next_line : addr[31:4], take_sum[1:0], 2'b00};
+  endfunction
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [31:0] op;
+      logic        fault;
+      logic        last;
+      logic        jump;
+      logic [2:0]  seq;
+      op    = merged_op[slot];
+      fault = merged_fault[slot];
+      last  = merged_last[slot];
+      jump  = merged_jump[slot];
+      seq   = merged_seq[slot];
+      for (int shift = 1; shift <= 4; shift++) begin
+        if (al_offer == 4'(shift)) begin
+          op    = merged_op[slot + shift];
+          fault = merged_fault[slot + shift];
+          last  = merged_last[slot + shift];
+          jump  = merged_jump[slot + shift];
+          seq   = merged_seq[slot + shift];
+        end
+      end
+      next_op[slot]      = al_load ? op : merged_op[slot];
+      next_fault[slot]   = al_load ? fault : merged_fault[slot];
+      next_last[slot]    = al_load ? last : merged_last[slot];
+      next_jump[slot]    = al_load ? jump : merged_jump[slot];
+      next_seq_tag[slot] = al_load ? seq : merged_seq[slot];
+    end
+
+    if (redirect_q)
+      next_count = 4'd0;
+    else if (al_load)
+      next_count = remain_taken + (write_taken ? {1'b0, line_ops} : 4'd0);
     else
-      next_addr = {take_sum[2] ? head_next_line : fb_addr[31:4], take_sum[1:0], 2'b00};
+      next_count = remain_kept + (write_kept ? {1'b0, line_ops} : 4'd0);
+
+    next_addr = al_load ? head_addr(al_offer, remain_taken, write_taken, fb_addr, head_next_line, buffer_jump,
+                                    loop_start_line, f2_line, f2_offset, redirect_q)
+                        : head_addr(4'd0, remain_kept, write_kept, fb_addr, head_next_line, buffer_jump,
+                                    loop_start_line, f2_line, f2_offset, redirect_q);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,9 @@
 // Integer pipe: ALU, compares, branch resolution and address generation in E1, results carried to W.
 module vdsp_ipipe
   import vdsp_exec_pkg::*;
-(
+#(
+  parameter bit REDIRECT_SELECT = 1'b0    // I0 also drives the redirect address select in decode
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_mode,
@@ -44,6 +46,7 @@ module vdsp_ipipe
   // E1 RESULTS
   output logic             e1_control,        // may redirect, before its predicate and compare
   output logic             e2_redirect,       // registered at the end of E1
+  output logic [3:0]       e2_redirect_select, // copies of e2_redirect, one per 8 address bits
   output logic [31:0]      e2_redirect_addr,
   output logic             e2_loop_set,
   output logic             e2_loop_clear,
@@ -56,11 +59,9 @@ module vdsp_ipipe
   output logic [31:0]      e1_mem_address,
   output logic [31:0]      e1_mem_data,
   output logic             e1_spop_remove,
-  output logic             e1_pcmp,
-  output logic [2:0]       e1_pd,
-  output logic [2:0]       e1_pn,
-  output logic             e1_compare,
   output logic [7:0]       e1_pcmp_targets,
+  output logic [7:1]       e2_pred_write,     // compare results registered at the end of E1
+  output logic [7:1]       e2_pred_value,
   output logic             e1_rdstat_clear,
 
   // LATER STAGES
@@ -87,22 +88,79 @@ module vdsp_ipipe
   output logic [1:0]       rf_media_select   // copies of w_media_wen, one per 16 bits
 );
 
+  // RESULT SELECTS
+  // The ALU and result selects are combined in D into one level, held for each 8 bits
+  typedef struct packed {
+    logic sum;
+    logic less;
+    logic less_unsigned;
+    logic bit_xor;
+    logic bit_or;
+    logic bit_and;
+    logic shift;
+    logic link;
+    logic media;
+    logic stream;
+    logic status;
+    logic move;
+  } result_pick_t;
+
+  function automatic result_pick_t result_pick(alu_sel_t alu, result_sel_t res);
+    result_pick_t pick;
+    pick.sum = res.res_alu && (alu.alu_add || alu.alu_sub);
+    pick.less = res.res_alu && alu.alu_slt;
+    pick.less_unsigned = res.res_alu && alu.alu_sltu;
+    pick.bit_xor = res.res_alu && alu.alu_xor;
+    pick.bit_or = res.res_alu && alu.alu_or;
+    pick.bit_and = res.res_alu && alu.alu_and;
+    pick.shift = res.res_alu && (alu.alu_sll || alu.alu_srl || alu.alu_sra);
+    pick.link = res.res_link;
+    pick.media = res.res_media;
+    pick.stream = res.res_stream;
+    pick.status = res.res_status;
+    pick.move = res.res_move;
+    return pick;
+  endfunction
+
   // E1 REGISTERS
   logic        e1_valid;
+  // The operand flags a_zero and b_imm act in D, and the result selects through their own
+  // registers
+  /* verilator lint_off UNUSEDSIGNAL */
   int_ctrl_t   ctrl;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] e1_a;
   logic [31:0] e1_b;
-  int_late_t   late_a;
+  int_late_t   late_a;            // bits 15:0
   int_late_t   late_b;
   logic        e1_clk;
+
+  (* keep *) int_late_t late_a_high;     // bits 31:16
+  (* keep *) int_late_t late_b_high;
+
+  result_pick_t pick_low;                  // bits 7:0
+  // The compare and status selects of the upper copies are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  result_pick_t [3:1] pick_upper;          // bits 31:8, one copy per byte
+  /* verilator lint_on UNUSEDSIGNAL */
 
   (* keep *) logic shift_left_copy0;         // operand reversal, low half
   (* keep *) logic shift_left_copy1;         // operand reversal, high half
   (* keep *) logic shift_left_copy2;         // result reversal, low half
   (* keep *) logic shift_left_copy3;         // result reversal, high half
+  (* keep *) logic shift_right_copy2;        // result straight through, low half
+  (* keep *) logic shift_right_copy3;        // result straight through, high half
   (* keep *) logic jump_register_copy0;      // redirect address select, low half
   (* keep *) logic jump_register_copy1;      // redirect address select, high half
-  (* keep *) logic stream_high_copy0;        // stream word select
+  (* keep *) logic jump_offset_copy0;        // the same selects inverted, one per half
+  (* keep *) logic jump_offset_copy1;
+  (* keep *) logic subtract_copy0;           // operand inversion, low half
+  (* keep *) logic subtract_copy1;           // operand inversion, high half
+  (* keep *) logic stream_high_copy0;        // stream word select, low half
+  (* keep *) logic stream_high_copy1;        // stream word select, high half
+  (* keep *) logic stream_low_copy0;
+  (* keep *) logic stream_low_copy1;
+  (* keep *) logic media_store_high;         // store data select, high half
 
   vdsp_clock_gate u_e1_gate (
     .clk         (clk),
@@ -125,6 +183,25 @@ module vdsp_ipipe
     e1_b <= d_b;
     late_a <= d_late_a;
     late_b <= d_late_b;
+    pick_low <= result_pick(d_ctrl.alu, d_ctrl.result);
+  end
+
+  for (genvar i = 1; i < 4; i++) begin : g_pick
+    (* keep *) result_pick_t copy;
+
+    (* keep *) always_ff @(posedge e1_clk) begin
+      copy <= result_pick(d_ctrl.alu, d_ctrl.result);
+    end
+
+    assign pick_upper[i] = copy;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    late_a_high <= d_late_a;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    late_b_high <= d_late_b;
   end
 
   (* keep *) always_ff @(posedge e1_clk) begin
@@ -144,6 +221,14 @@ module vdsp_ipipe
   end
 
   (* keep *) always_ff @(posedge e1_clk) begin
+    shift_right_copy2 <= !d_ctrl.alu.alu_sll;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    shift_right_copy3 <= !d_ctrl.alu.alu_sll;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
     jump_register_copy0 <= d_ctrl.jalr;
   end
 
@@ -152,23 +237,61 @@ module vdsp_ipipe
   end
 
   (* keep *) always_ff @(posedge e1_clk) begin
+    jump_offset_copy0 <= !d_ctrl.jalr;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    jump_offset_copy1 <= !d_ctrl.jalr;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    subtract_copy0 <= d_ctrl.alu.alu_sub;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    subtract_copy1 <= d_ctrl.alu.alu_sub;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
     stream_high_copy0 <= d_ctrl.spop_remove;
   end
 
+  (* keep *) always_ff @(posedge e1_clk) begin
+    stream_high_copy1 <= d_ctrl.spop_remove;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    stream_low_copy0 <= !d_ctrl.spop_remove;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    stream_low_copy1 <= !d_ctrl.spop_remove;
+  end
+
+  (* keep *) always_ff @(posedge e1_clk) begin
+    media_store_high <= d_ctrl.media_store;
+  end
+
   // OPERAND BYPASS FROM E2 AND W
-  function automatic logic [31:0] late_value(int_late_t sel, logic [31:0] captured, logic [1:0][31:0] e2_value,
-                                             logic [31:0] load_value);
-    return ({32{sel.e2_i1}} & e2_value[1])
-         | ({32{sel.e2_i0}} & e2_value[0])
-         | ({32{sel.w_load}} & load_value)
-         | ({32{sel.d_value}} & captured);
+  function automatic logic [15:0] late_value(int_late_t sel, logic [15:0] captured, logic [15:0] e2_i0,
+                                             logic [15:0] e2_i1, logic [15:0] load_value);
+    return ({16{sel.e2_i1}} & e2_i1)
+         | ({16{sel.e2_i0}} & e2_i0)
+         | ({16{sel.w_load}} & load_value)
+         | ({16{sel.d_value}} & captured);
   endfunction
 
   logic [31:0] a;
   logic [31:0] b;
 
-  assign a = late_value(late_a, e1_a, bypass_result, lsu_w_data_bypass);
-  assign b = late_value(late_b, e1_b, bypass_result, lsu_w_data_bypass);
+  assign a[15:0] = late_value(late_a, e1_a[15:0], bypass_result[0][15:0], bypass_result[1][15:0],
+                              lsu_w_data_bypass[15:0]);
+  assign a[31:16] = late_value(late_a_high, e1_a[31:16], bypass_result[0][31:16], bypass_result[1][31:16],
+                               lsu_w_data_bypass[31:16]);
+  assign b[15:0] = late_value(late_b, e1_b[15:0], bypass_result[0][15:0], bypass_result[1][15:0],
+                              lsu_w_data_bypass[15:0]);
+  assign b[31:16] = late_value(late_b_high, e1_b[31:16], bypass_result[0][31:16], bypass_result[1][31:16],
+                               lsu_w_data_bypass[31:16]);
 
   // PREDICATE
   logic active;
@@ -176,7 +299,6 @@ module vdsp_ipipe
   assign active = e1_valid && pred_file[ctrl.pred];
 
   // ALU
-  logic [31:0] alu_a;
   logic [31:0] alu_b;
   logic [31:0] sum;
   logic        equal;
@@ -187,62 +309,78 @@ module vdsp_ipipe
   logic [31:0] shift_in;
   logic [31:0] shift_out;
   logic [31:0] shifted;
-  logic [31:0] alu_result;
 
   // Only the borrow of the compare is used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] difference;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign alu_a = ctrl.a_zero ? 32'd0 : a;
-  assign alu_b = ctrl.b_imm ? ctrl.imm : b;
+  // The zero a operand of LUI and AUIPC and every immediate b operand are applied in D
+  assign alu_b = {b[31:16] ^ {16{subtract_copy1}}, b[15:0] ^ {16{subtract_copy0}}};
 
   vdsp_prefix_adder #(.WIDTH(32)) u_sum_adder (
-    .a        (alu_a),
-    .b        (ctrl.alu.alu_sub ? ~alu_b : alu_b),
+    .a        (a),
+    .b        (alu_b),
     .carry_in (ctrl.alu.alu_sub),
     .sum      (sum)
   );
 
   vdsp_prefix_adder #(.WIDTH(33)) u_compare_adder (
-    .a        ({1'b0, alu_a}),
-    .b        ({1'b0, ~alu_b}),
+    .a        ({1'b0, a}),
+    .b        ({1'b0, ~b}),
     .carry_in (1'b1),
     .sum      (difference)
   );
 
-  assign equal = (alu_a == alu_b);
+  assign equal = (a == b);
   assign less_unsigned = !difference[32];
-  assign less = less_unsigned ^ alu_a[31] ^ alu_b[31];
+  assign less = less_unsigned ^ a[31] ^ b[31];
 
   // Left shifts run through the right shifter with the bits reversed
-  assign reversed_a = {<<{alu_a}};
-  assign reversed_out = {<<{shift_out}};
-  assign shift_in[15:0] = shift_left_copy0 ? reversed_a[15:0] : alu_a[15:0];
-  assign shift_in[31:16] = shift_left_copy1 ? reversed_a[31:16] : alu_a[31:16];
-  assign shift_out = (shift_in >> alu_b[4:0]) | ({32{ctrl.alu.alu_sra && alu_a[31]}} & ~(32'hFFFF_FFFF >> alu_b[4:0]));
-  assign shifted[15:0] = shift_left_copy2 ? reversed_out[15:0] : shift_out[15:0];
-  assign shifted[31:16] = shift_left_copy3 ? reversed_out[31:16] : shift_out[31:16];
-
-  assign alu_result = ({32{ctrl.alu.alu_add || ctrl.alu.alu_sub}} & sum)
-                    | ({32{ctrl.alu.alu_slt}} & {31'd0, less})
-                    | ({32{ctrl.alu.alu_sltu}} & {31'd0, less_unsigned})
-                    | ({32{ctrl.alu.alu_xor}} & (alu_a ^ alu_b))
-                    | ({32{ctrl.alu.alu_or}} & (alu_a | alu_b))
-                    | ({32{ctrl.alu.alu_and}} & (alu_a & alu_b))
-                    | ({32{ctrl.alu.alu_sll || ctrl.alu.alu_srl || ctrl.alu.alu_sra}} & shifted);
+  for (genvar i = 0; i < 32; i++) begin : g_reverse
+    assign reversed_a[i] = a[31-i];
+    assign reversed_out[i] = shift_out[31-i];
+  end
+  assign shift_in[15:0] = shift_left_copy0 ? reversed_a[15:0] : a[15:0];
+  assign shift_in[31:16] = shift_left_copy1 ? reversed_a[31:16] : a[31:16];
+  assign shift_out = (shift_in >> b[4:0]) | ({32{ctrl.alu.alu_sra && a[31]}} & ~(32'hFFFF_FFFF >> b[4:0]));
+  assign shifted[15:0] = ({16{shift_left_copy2}} & reversed_out[15:0]) | ({16{shift_right_copy2}} & shift_out[15:0]);
+  assign shifted[31:16] = ({16{shift_left_copy3}} & reversed_out[31:16]) | ({16{shift_right_copy3}} & shift_out[31:16]);
 
   // RESULT
   logic [31:0] stream_word;
   logic [31:0] result;
 
-  assign stream_word = stream_high_copy0 ? sin_head[63:32] : sin_head[31:0];
-  assign result = ({32{ctrl.result.res_alu}} & alu_result)
-                | ({32{ctrl.result.res_link}} & ctrl.link)
-                | ({32{ctrl.result.res_media}} & e1_media_data)
-                | ({32{ctrl.result.res_stream}} & stream_word)
-                | ({32{ctrl.result.res_status}} & {30'd0, status_flags})
-                | ({32{ctrl.result.res_move}} & a);
+  assign stream_word[15:0] = ({16{stream_high_copy0}} & sin_head[47:32]) | ({16{stream_low_copy0}} & sin_head[15:0]);
+  assign stream_word[31:16] = ({16{stream_high_copy1}} & sin_head[63:48]) | ({16{stream_low_copy1}} & sin_head[31:16]);
+  // The compare and status bits enter the low byte as low_bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] result_byte(result_pick_t pick, logic [7:0] a_byte, logic [7:0] b_byte,
+                                             logic [7:0] sum_byte, logic [7:0] shifted_byte, logic [7:0] link_byte,
+                                             logic [7:0] media_byte, logic [7:0] stream_byte, logic [7:0] low_bits);
+    return ({8{pick.sum}} & sum_byte)
+         | ({8{pick.bit_xor}} & (a_byte ^ b_byte))
+         | ({8{pick.bit_or}} & (a_byte | b_byte))
+         | ({8{pick.bit_and}} & (a_byte & b_byte))
+         | ({8{pick.shift}} & shifted_byte)
+         | ({8{pick.link}} & link_byte)
+         | ({8{pick.media}} & media_byte)
+         | ({8{pick.stream}} & stream_byte)
+         | ({8{pick.move}} & a_byte)
+         | low_bits;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign result[7:0] = result_byte(pick_low, a[7:0], b[7:0], sum[7:0], shifted[7:0], ctrl.link[7:0],
+                                   e1_media_data[7:0], stream_word[7:0],
+                                   {6'd0, pick_low.status & status_flags[1],
+                                    (pick_low.status & status_flags[0]) | (pick_low.less & less)
+                                    | (pick_low.less_unsigned & less_unsigned)});
+
+  for (genvar i = 1; i < 4; i++) begin : g_result
+    assign result[8*i +: 8] = result_byte(pick_upper[i], a[8*i +: 8], b[8*i +: 8], sum[8*i +: 8], shifted[8*i +: 8],
+                                          ctrl.link[8*i +: 8], e1_media_data[8*i +: 8], stream_word[8*i +: 8], 8'd0);
+  end
 
   // BRANCHES, JUMPS AND LOOPS
   logic        condition;
@@ -279,8 +417,10 @@ module vdsp_ipipe
   logic [31:0] loop_target;
 
   assign loop_target = (ctrl.loop && count_zero) ? ctrl.link : ctrl.target;
-  assign e1_redirect_addr[31:16] = jump_register_copy1 ? address[31:16] : loop_target[31:16];
-  assign e1_redirect_addr[15:0] = jump_register_copy0 ? {address[15:2], 2'b00} : loop_target[15:0];
+  assign e1_redirect_addr[31:16] = ({16{jump_register_copy1}} & address[31:16])
+                                 | ({16{jump_offset_copy1}} & loop_target[31:16]);
+  assign e1_redirect_addr[15:0] = ({16{jump_register_copy0}} & {address[15:2], 2'b00})
+                                | ({16{jump_offset_copy0}} & loop_target[15:0]);
 
   assign e1_loop_set = active && ctrl.loop && !count_zero;
   assign e1_loop_clear = active && ctrl.loop && count_zero;
@@ -300,6 +440,24 @@ module vdsp_ipipe
       e2_loop_set <= redirect_take && e1_loop_set;
       e2_loop_clear <= redirect_take && e1_loop_clear;
     end
+  end
+
+  if (REDIRECT_SELECT) begin : g_redirect_select
+    for (genvar i = 0; i < 4; i++) begin : g_copy
+      (* keep *) logic copy;
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          copy <= 1'b0;
+        end else begin
+          copy <= redirect_take;
+        end
+      end
+
+      assign e2_redirect_select[i] = copy;
+    end
+  end else begin : g_no_redirect_select
+    assign e2_redirect_select = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -326,12 +484,8 @@ module vdsp_ipipe
   assign e1_mem_nonexcepting = ctrl.mem_nx;
   assign e1_mem_address = address;
   // An MSW reads no integer register, so b is zero for it
-  assign e1_mem_data = b | ({32{ctrl.media_store}} & e1_media_data);
+  assign e1_mem_data = b | {{16{media_store_high}} & e1_media_data[31:16], {16{ctrl.media_store}} & e1_media_data[15:0]};
   assign e1_spop_remove = active && ctrl.spop && ctrl.spop_remove;
-  assign e1_pcmp = active && ctrl.pcmp;
-  assign e1_pd = ctrl.pd;
-  assign e1_pn = ctrl.pn;
-  assign e1_compare = condition;
   assign e1_rdstat_clear = active && ctrl.rdstat_clear;
 
   always_comb begin
@@ -341,6 +495,34 @@ module vdsp_ipipe
       e1_pcmp_targets[ctrl.pn] = 1'b1;
     end
     e1_pcmp_targets[0] = 1'b0;
+  end
+
+  // PREDICATE WRITE
+  // The compare result is registered here, beside the compare, and decode writes the
+  // predicate file from these registers a cycle later. Until then decode merges them into
+  // every predicate read, so the next bundle still sees the result in its own E1.
+  logic [7:1] pred_write;
+  logic [7:1] pred_value;
+
+  always_comb begin
+    for (int k = 1; k < 8; k++) begin
+      pred_write[k] = active && ctrl.pcmp && !kill_e1 && ((ctrl.pd == 3'(k)) || (ctrl.pn == 3'(k)));
+      pred_value[k] = condition ^ (ctrl.pn == 3'(k));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e2_pred_write <= '0;
+    end else if (!stall) begin
+      e2_pred_write <= pred_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      e2_pred_value <= pred_value;
+    end
   end
 
   assign e1_write_int = e1_valid && ctrl.write_int;

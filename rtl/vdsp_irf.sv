@@ -52,9 +52,11 @@ module vdsp_irf (
   // READ PORTS
   always_comb begin
     for (int port = 0; port < 4; port++) begin
+      logic [31:1] select;
+      select = read_select[port];
       read_data[port] = '0;
       for (int r = 1; r < 32; r++) begin
-        read_data[port] = read_data[port] | ({32{read_select[port][r]}} & x[r]);
+        read_data[port] = read_data[port] | ({32{select[r]}} & x[r]);
       end
     end
   end

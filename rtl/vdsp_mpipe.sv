@@ -1,4 +1,4 @@
-// Media pipe with four accumulators: SIMD ALU and multiplier front in E1, accumulate in E2, extract in E3.
+// Media pipe with four accumulators: SIMD ALU and multiplier rows in E1, accumulate in E2, extract in E3.
 module vdsp_mpipe
   import vdsp_exec_pkg::*;
 (
@@ -54,17 +54,22 @@ module vdsp_mpipe
 );
 
   // E1 REGISTERS
-  logic        e1_valid;
-  media_ctrl_t ctrl;
-  logic [31:0] e1_a;
-  logic [31:0] e1_b;
-  media_late_t late_a;
-  media_late_t late_b;
-  logic        e1_clk;
-
-  (* keep *) logic       shift_left_copy0;   // operand reversal
-  (* keep *) logic       shift_left_copy1;   // result reversal
-  (* keep *) logic [3:0] shift_copy1;        // lane 1 shift amount
+  // The operand selects, SUB and MOVE come in one copy per lane, and the shift amount and
+  // the left-shift reversals in one copy per byte, so that no flop drives more than 32 loads.
+  logic              e1_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  media_ctrl_t       ctrl;            // SUB, MOVE and the shift amount are read from their copies
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]       e1_a;
+  logic [31:0]       e1_b;
+  media_late_t [1:0] late_a;
+  media_late_t [1:0] late_b;
+  logic              e1_clk;
+  logic [1:0]        e1_sub;
+  logic [1:0]        e1_move;
+  logic [3:0][3:0]   e1_shift;
+  logic [3:0]        e1_reverse_in;   // operand reversal
+  logic [3:0]        e1_reverse_out;  // result reversal
 
   vdsp_clock_gate u_e1_gate (
     .clk         (clk),
@@ -85,20 +90,39 @@ module vdsp_mpipe
     ctrl <= d_ctrl;
     e1_a <= d_a;
     e1_b <= d_b;
-    late_a <= d_late_a;
-    late_b <= d_late_b;
   end
 
-  (* keep *) always_ff @(posedge e1_clk) begin
-    shift_left_copy0 <= d_ctrl.sll;
+  // Each copy sits in its own kept block, so synthesis does not merge them.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_copy
+    (* keep *) always_ff @(posedge e1_clk) begin
+      late_a[lane] <= d_late_a;
+    end
+
+    (* keep *) always_ff @(posedge e1_clk) begin
+      late_b[lane] <= d_late_b;
+    end
+
+    (* keep *) always_ff @(posedge e1_clk) begin
+      e1_sub[lane] <= d_ctrl.sub;
+    end
+
+    (* keep *) always_ff @(posedge e1_clk) begin
+      e1_move[lane] <= d_ctrl.move;
+    end
   end
 
-  (* keep *) always_ff @(posedge e1_clk) begin
-    shift_left_copy1 <= d_ctrl.sll;
-  end
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_byte_copy
+    (* keep *) always_ff @(posedge e1_clk) begin
+      e1_shift[byte_index] <= d_ctrl.shift;
+    end
 
-  (* keep *) always_ff @(posedge e1_clk) begin
-    shift_copy1 <= d_ctrl.shift;
+    (* keep *) always_ff @(posedge e1_clk) begin
+      e1_reverse_in[byte_index] <= d_ctrl.sll;
+    end
+
+    (* keep *) always_ff @(posedge e1_clk) begin
+      e1_reverse_out[byte_index] <= d_ctrl.sll;
+    end
   end
 
   // OPERAND BYPASS FROM E2 AND W
@@ -114,11 +138,17 @@ module vdsp_mpipe
          | ({32{sel.d_value}} & captured);
   endfunction
 
-  logic [31:0] a;
-  logic [31:0] b;
+  logic [31:0]      a;
+  logic [31:0]      b;
+  logic [1:0][31:0] a_lane;
+  logic [1:0][31:0] b_lane;
 
-  assign a = late_value(late_a, e1_a, bypass_result, bypass_w_result, lsu_w_data_bypass);
-  assign b = late_value(late_b, e1_b, bypass_result, bypass_w_result, lsu_w_data_bypass);
+  for (genvar lane = 0; lane < 2; lane++) begin : g_bypass
+    assign a_lane[lane] = late_value(late_a[lane], e1_a, bypass_result, bypass_w_result, lsu_w_data_bypass);
+    assign b_lane[lane] = late_value(late_b[lane], e1_b, bypass_result, bypass_w_result, lsu_w_data_bypass);
+    assign a[16*lane +: 16] = a_lane[lane][16*lane +: 16];
+    assign b[16*lane +: 16] = b_lane[lane][16*lane +: 16];
+  end
 
   // PREDICATE
   logic active;
@@ -126,45 +156,74 @@ module vdsp_mpipe
   assign active = e1_valid && pred_file[ctrl.pred];
 
   // SIMD ALU
-  logic [31:0] simd_result;
+  function automatic logic [15:0] reverse(logic [15:0] x);
+    logic [15:0] reversed;
+    for (int i = 0; i < 16; i++) begin
+      reversed[i] = x[15-i];
+    end
+    return reversed;
+  endfunction
 
-  logic [3:0] amount [2];
-
-  assign amount[0] = ctrl.shift;
-  assign amount[1] = shift_copy1;
-
+  logic [31:0]      simd_result;
+  logic [1:0][15:0] addend;
   logic [1:0][15:0] lane_sum;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      addend[lane] = b[16*lane +: 16] ^ {16{e1_sub[lane]}};
+    end
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_adder
     vdsp_prefix_adder #(.WIDTH(16)) u_adder (
       .a        (a[16*lane +: 16]),
-      .b        (ctrl.sub ? ~b[16*lane +: 16] : b[16*lane +: 16]),
-      .carry_in (ctrl.sub),
+      .b        (addend[lane]),
+      .carry_in (e1_sub[lane]),
       .sum      (lane_sum[lane])
     );
   end
 
-  always_comb begin
-    simd_result = '0;
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [15:0] x;
-      logic [15:0] shift_in;
-      logic [15:0] shift_out;
-      logic [15:0] shifted;
-      x = a[16*lane +: 16];
-      shift_in = shift_left_copy0 ? {<<{x}} : x;
-      shift_out = (shift_in >> amount[lane]) | ({16{ctrl.sra && x[15]}} & ~(16'hFFFF >> amount[lane]));
-      shifted = shift_left_copy1 ? {<<{shift_out}} : shift_out;
-      simd_result[16*lane +: 16] = ({16{ctrl.add || ctrl.sub}} & lane_sum[lane])
-                                 | ({16{ctrl.sll || ctrl.srl || ctrl.sra}} & shifted)
-                                 | ({16{ctrl.move}} & x);
+  // A left shift reverses the lane around the right shifter.
+  logic [31:0] shifted;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_simd_shift
+    logic [15:0]      x;
+    logic             fill;
+    logic [15:0]      reversed_in;
+    logic [15:0]      reversed_out;
+    logic [4:0][15:0] stage;
+
+    assign x = a[16*lane +: 16];
+    assign fill = ctrl.sra && x[15];
+    assign reversed_in = reverse(x);
+    assign reversed_out = reverse(stage[4]);
+
+    for (genvar i = 0; i < 16; i++) begin : g_bit
+      assign stage[0][i] = e1_reverse_in[2*lane + i/8] ? reversed_in[i] : x[i];
+      assign shifted[16*lane + i] = e1_reverse_out[2*lane + i/8] ? reversed_out[i] : stage[4][i];
+      for (genvar level = 0; level < 4; level++) begin : g_level
+        if (i + (1 << level) < 16) begin : g_shift
+          assign stage[level+1][i] = e1_shift[2*lane + i/8][level] ? stage[level][i + (1 << level)] : stage[level][i];
+        end else begin : g_fill
+          assign stage[level+1][i] = e1_shift[2*lane + i/8][level] ? fill : stage[level][i];
+        end
+      end
     end
   end
 
-  // MULTIPLIER FRONT
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      simd_result[16*lane +: 16] = ({16{ctrl.add || e1_sub[lane]}} & lane_sum[lane])
+                                 | ({16{ctrl.sll || ctrl.srl || ctrl.sra}} & shifted[16*lane +: 16])
+                                 | ({16{e1_move[lane]}} & a[16*lane +: 16]);
+    end
+  end
+
+  // MULTIPLIER ROWS
   // Radix-4 Booth rows with the sign extension folded into one constant row, reduced by
-  // carry-save adders to a sum and a carry vector. Everything is modulo 2^40, so the
-  // two vectors add straight into a 40-bit accumulator lane.
+  // carry-save adders. Everything is modulo 2^40, so the vectors add straight into a 40-bit
+  // accumulator lane. E1 takes the nine rows down to three vectors and E2 does the last
+  // level beside the accumulator read.
   localparam logic [39:0] SIGN_CONSTANT = 40'hFF_AAAB_0000;
 
   function automatic logic [79:0] csa(logic [39:0] x, logic [39:0] y, logic [39:0] z);
@@ -175,35 +234,32 @@ module vdsp_mpipe
     return {c, s};
   endfunction
 
-  logic [1:0][39:0] product_sum;
-  logic [1:0][39:0] product_carry;
+  logic [1:0][2:0][39:0] partial;
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : g_multiplier
+    always_comb begin
       logic [15:0]      x;
       logic [16:0]      y;
       logic [8:0][39:0] row;
       logic [7:0]       negative;
       logic [5:0][39:0] level1;
       logic [3:0][39:0] level2;
-      logic [2:0][39:0] level3;
       logic [79:0]      pair;
       x = a[16*lane +: 16];
       y = {b[16*lane +: 16], 1'b0};
-      row = '0;
       for (int i = 0; i < 8; i++) begin
         logic        one;
         logic        two;
         logic [16:0] magnitude;
-        logic [16:0] partial;
+        logic [16:0] partial_row;
         one = y[2*i+1] ^ y[2*i];
         two = (y[2*i+2] && !y[2*i+1] && !y[2*i]) || (!y[2*i+2] && y[2*i+1] && y[2*i]);
         negative[i] = y[2*i+2];
         magnitude = ({17{one}} & {x[15], x}) | ({17{two}} & {x, 1'b0});
-        partial = magnitude ^ {17{negative[i]}};
-        row[i][2*i +: 17] = {!partial[16], partial[15:0]};
+        partial_row = magnitude ^ {17{negative[i]}};
+        row[i] = 40'({!partial_row[16], partial_row[15:0]}) << (2 * i);
         if (i > 0) begin
-          row[i][2*i-2] = negative[i-1];
+          row[i] = row[i] | (40'(negative[i-1]) << (2 * i - 2));
         end
       end
       row[8] = SIGN_CONSTANT | (40'(negative[7]) << 14);
@@ -223,12 +279,9 @@ module vdsp_mpipe
       level2[2] = pair[39:0];
       level2[3] = pair[79:40];
       pair = csa(level2[0], level2[1], level2[2]);
-      level3[0] = pair[39:0];
-      level3[1] = pair[79:40];
-      level3[2] = level2[3];
-      pair = csa(level3[0], level3[1], level3[2]);
-      product_sum[lane] = pair[39:0];
-      product_carry[lane] = pair[79:40];
+      partial[lane][0] = pair[39:0];
+      partial[lane][1] = pair[79:40];
+      partial[lane][2] = level2[3];
     end
   end
 
@@ -242,34 +295,22 @@ module vdsp_mpipe
   assign e1_spush_data = {b, a};
 
   // E2 REGISTERS
-  // The accumulator select and the extract shift come in one copy per lane half, the MAC
-  // mask in one copy per lane half for each of the two product vectors.
-  logic             e2_load;
-  logic             e2_clk;
-  logic             e2_acc_write;
-  logic [1:0][39:0] e2_sum;
-  logic [1:0][39:0] e2_carry;
-
-  (* keep *) logic [3:0] e2_select_copy0;
-  (* keep *) logic [3:0] e2_select_copy1;
-  (* keep *) logic [3:0] e2_select_copy2;
-  (* keep *) logic [3:0] e2_select_copy3;
-  (* keep *) logic       e2_mac_copy0;       // sum masks
-  (* keep *) logic       e2_mac_copy1;
-  (* keep *) logic       e2_mac_copy2;
-  (* keep *) logic       e2_mac_copy3;
-  (* keep *) logic       e2_mac_copy4;       // carry masks
-  (* keep *) logic       e2_mac_copy5;
-  (* keep *) logic       e2_mac_copy6;
-  (* keep *) logic       e2_mac_copy7;
-  (* keep *) logic [5:0] e2_shift_copy0;
-  (* keep *) logic [5:0] e2_shift_copy1;
-  (* keep *) logic [5:0] e2_shift_copy2;
-  (* keep *) logic [5:0] e2_shift_copy3;
+  // The accumulator select comes in one copy per lane half, the MAC mask in one copy per
+  // lane half for each of the two product vectors, and the coarse extract shift in one copy
+  // per third of a lane.
+  logic                  e2_load;
+  logic                  e2_clk;
+  logic                  e2_acc_write;
+  logic [1:0][2:0][39:0] e2_partial;
+  logic [3:0]            e2_write_select;
+  logic [3:0][3:0]       e2_select;
+  logic [3:0]            e2_mac_sum;
+  logic [3:0]            e2_mac_carry;
+  logic [5:0][2:0]       e2_coarse;         // shift by 8, 16 and 32
+  logic [2:0]            e2_fine;           // shift by 1, 2 and 4, used in E3
 
   logic [3:0] acc_onehot;
   logic [3:0] read_onehot;
-  logic [3:0] e2_write_select;
 
   // An EXT reads its accumulator in E2 through the MAC's read multiplexer
   assign acc_onehot = 4'b0001 << ctrl.acc;
@@ -297,104 +338,54 @@ module vdsp_mpipe
     e2_dest <= ctrl.dest;
     e2_late <= ctrl.late;
     e2_result <= simd_result;
-    e2_sum <= product_sum;
-    e2_carry <= product_carry;
+    e2_partial <= partial;
     e2_write_select <= acc_onehot;
+    e2_fine <= ctrl.extract[2:0];
   end
 
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_shift_copy0 <= ctrl.extract;
+  for (genvar half = 0; half < 4; half++) begin : g_half_copy
+    (* keep *) always_ff @(posedge e2_clk) begin
+      e2_select[half] <= read_onehot;
+    end
+
+    (* keep *) always_ff @(posedge e2_clk) begin
+      e2_mac_sum[half] <= ctrl.mac;
+    end
+
+    (* keep *) always_ff @(posedge e2_clk) begin
+      e2_mac_carry[half] <= ctrl.mac;
+    end
   end
 
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_shift_copy1 <= ctrl.extract;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_shift_copy2 <= ctrl.extract;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_shift_copy3 <= ctrl.extract;
-  end
-
-  // Each copy sits in its own kept block, so synthesis does not merge them.
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_select_copy0 <= read_onehot;
-    e2_mac_copy0 <= ctrl.mac;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_mac_copy4 <= ctrl.mac;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_select_copy1 <= read_onehot;
-    e2_mac_copy1 <= ctrl.mac;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_mac_copy5 <= ctrl.mac;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_select_copy2 <= read_onehot;
-    e2_mac_copy2 <= ctrl.mac;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_mac_copy6 <= ctrl.mac;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_select_copy3 <= read_onehot;
-    e2_mac_copy3 <= ctrl.mac;
-  end
-
-  (* keep *) always_ff @(posedge e2_clk) begin
-    e2_mac_copy7 <= ctrl.mac;
+  for (genvar third = 0; third < 6; third++) begin : g_coarse_copy
+    (* keep *) always_ff @(posedge e2_clk) begin
+      e2_coarse[third] <= ctrl.extract[5:3];
+    end
   end
 
   // ACCUMULATE
-  // ACLR reads no accumulator and masks the product, so the adder returns zero.
+  // The last carry-save level of the product runs beside the accumulator read, which is
+  // the later input. ACLR reads no accumulator and masks the product, so the adder
+  // returns zero.
   logic [3:0][1:0][39:0] acc;
   logic [1:0][39:0]      acc_read;
   logic [1:0][39:0]      acc_next;
   logic [1:0][39:0]      acc_sum;
   logic [1:0][39:0]      acc_carry;
 
-  always_comb begin
-    logic [3:0] select [4];
-    logic       mac_sum [4];
-    logic       mac_carry [4];
-    select[0] = e2_select_copy0;
-    select[1] = e2_select_copy1;
-    select[2] = e2_select_copy2;
-    select[3] = e2_select_copy3;
-    mac_sum[0] = e2_mac_copy0;
-    mac_sum[1] = e2_mac_copy1;
-    mac_sum[2] = e2_mac_copy2;
-    mac_sum[3] = e2_mac_copy3;
-    mac_carry[0] = e2_mac_copy4;
-    mac_carry[1] = e2_mac_copy5;
-    mac_carry[2] = e2_mac_copy6;
-    mac_carry[3] = e2_mac_copy7;
-    for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : g_accumulate
+    always_comb begin
       logic [39:0] current;
-      logic [39:0] s;
-      logic [39:0] c;
+      logic [79:0] product;
       logic [79:0] pair;
-      for (int bit_index = 0; bit_index < 40; bit_index++) begin
-        logic [1:0] half;
-        half = 2'(2 * lane + bit_index / 20);
-        current[bit_index] = 1'b0;
-        for (int k = 0; k < 4; k++) begin
-          current[bit_index] = current[bit_index] | (select[half][k] & acc[k][lane][bit_index]);
-        end
-        s[bit_index] = mac_sum[half] & e2_sum[lane][bit_index];
-        c[bit_index] = mac_carry[half] & e2_carry[lane][bit_index];
-      end
-      pair = csa(current, s, c);
+      current = ({{20{e2_select[2*lane+1][0]}}, {20{e2_select[2*lane][0]}}} & acc[0][lane])
+              | ({{20{e2_select[2*lane+1][1]}}, {20{e2_select[2*lane][1]}}} & acc[1][lane])
+              | ({{20{e2_select[2*lane+1][2]}}, {20{e2_select[2*lane][2]}}} & acc[2][lane])
+              | ({{20{e2_select[2*lane+1][3]}}, {20{e2_select[2*lane][3]}}} & acc[3][lane]);
+      product = csa(e2_partial[lane][0], e2_partial[lane][1], e2_partial[lane][2]);
+      product[39:0] = product[39:0] & {{20{e2_mac_sum[2*lane+1]}}, {20{e2_mac_sum[2*lane]}}};
+      product[79:40] = product[79:40] & {{20{e2_mac_carry[2*lane+1]}}, {20{e2_mac_carry[2*lane]}}};
+      pair = csa(current, product[39:0], product[79:40]);
       acc_read[lane] = current;
       acc_sum[lane] = pair[39:0];
       acc_carry[lane] = pair[79:40];
@@ -412,11 +403,14 @@ module vdsp_mpipe
 
   for (genvar k = 0; k < 4; k++) begin : g_acc
     logic             acc_clk;
+    logic             acc_enable;
     logic [1:0][39:0] value;
+
+    assign acc_enable = e2_acc_write && e2_write_select[k] && !kill_e2 && !stall;
 
     vdsp_clock_gate u_acc_gate (
       .clk         (clk),
-      .enable      (e2_acc_write && e2_write_select[k] && !kill_e2 && !stall),
+      .enable      (acc_enable),
       .test_enable (scan_mode),
       .gated_clk   (acc_clk)
     );
@@ -433,38 +427,37 @@ module vdsp_mpipe
   end
 
   // EXTRACT SHIFT
-  // An EXT shifts its accumulator in E2, right after the read, and E3 rounds and saturates.
-  // {v, 0} shifted right by sh gives floor(v / 2^sh) above the guard bit and the rounding
-  // bit (bit sh-1 of v) in it, so rounding half up is one increment.
-  logic [1:0][40:0] extract_shifted;
+  // An EXT shifts its accumulator by the multiples of 8 in E2, right after the read, and by
+  // the rest in E3 ahead of rounding and saturation. {v, 0} shifted right by sh gives
+  // floor(v / 2^sh) above the guard bit and the rounding bit (bit sh-1 of v) in it, so
+  // rounding half up is one increment.
+  logic [1:0][40:0] coarse_shifted;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_extract_shift
-    always_comb begin
-      logic [5:0]  shift [2];
-      logic [40:0] stage [7];
-      shift[0] = (lane == 0) ? e2_shift_copy0 : e2_shift_copy2;
-      shift[1] = (lane == 0) ? e2_shift_copy1 : e2_shift_copy3;
-      stage[0] = {acc_read[lane], 1'b0};
-      for (int level = 0; level < 6; level++) begin
-        for (int bit_index = 0; bit_index < 41; bit_index++) begin
-          logic half;
-          half = (bit_index > 20);
-          if (bit_index + (1 << level) < 41) begin
-            stage[level+1][bit_index] = shift[half][level] ? stage[level][bit_index + (1 << level)] : stage[level][bit_index];
-          end else begin
-            stage[level+1][bit_index] = shift[half][level] ? acc_read[lane][39] : stage[level][bit_index];
-          end
+  for (genvar lane = 0; lane < 2; lane++) begin : g_extract_coarse
+    logic [3:0][40:0] stage;
+
+    assign stage[0] = {acc_read[lane], 1'b0};
+    assign coarse_shifted[lane] = stage[3];
+
+    for (genvar level = 0; level < 3; level++) begin : g_level
+      for (genvar i = 0; i < 41; i++) begin : g_bit
+        if (i + (8 << level) < 41) begin : g_shift
+          assign stage[level+1][i] = e2_coarse[3*lane + i/14][level] ? stage[level][i + (8 << level)] : stage[level][i];
+        end else begin : g_fill
+          assign stage[level+1][i] = e2_coarse[3*lane + i/14][level] ? acc_read[lane][39] : stage[level][i];
         end
       end
-      extract_shifted[lane] = stage[6];
     end
   end
 
   // E3 REGISTERS
+  // The fine extract shift comes in one copy per third of a lane and the extract flag in
+  // one copy per result byte.
   logic             e3_load;
   logic             e3_clk;
-  logic             e3_extract;
   logic [1:0][40:0] e3_shifted;
+  logic [5:0][2:0]  e3_fine;
+  logic [3:0]       e3_extract;
 
   assign e3_load = e2_media_wen && !kill_e2 && !stall;
 
@@ -487,13 +480,42 @@ module vdsp_mpipe
     e3_dest <= e2_dest;
     e3_late <= e2_late;
     e3_result <= e2_result;
-    e3_extract <= e2_late;
-    e3_shifted <= extract_shifted;
+    e3_shifted <= coarse_shifted;
   end
 
-  // ROUND AND SATURATE
+  for (genvar third = 0; third < 6; third++) begin : g_fine_copy
+    (* keep *) always_ff @(posedge e3_clk) begin
+      e3_fine[third] <= e2_fine;
+    end
+  end
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_extract_copy
+    (* keep *) always_ff @(posedge e3_clk) begin
+      e3_extract[byte_index] <= e2_late;
+    end
+  end
+
+  // FINE SHIFT, ROUND AND SATURATE
   // Saturation is decided from the quotient alone, beside the increment.
-  logic [31:0] extract_result;
+  logic [1:0][40:0] fine_shifted;
+  logic [31:0]      extract_result;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_extract_fine
+    logic [3:0][40:0] stage;
+
+    assign stage[0] = e3_shifted[lane];
+    assign fine_shifted[lane] = stage[3];
+
+    for (genvar level = 0; level < 3; level++) begin : g_level
+      for (genvar i = 0; i < 41; i++) begin : g_bit
+        if (i + (1 << level) < 41) begin : g_shift
+          assign stage[level+1][i] = e3_fine[3*lane + i/14][level] ? stage[level][i + (1 << level)] : stage[level][i];
+        end else begin : g_fill
+          assign stage[level+1][i] = e3_fine[3*lane + i/14][level] ? e3_shifted[lane][40] : stage[level][i];
+        end
+      end
+    end
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_extract
     logic [39:0] quotient;
@@ -503,8 +525,8 @@ module vdsp_mpipe
     logic        low;
     logic [15:0] rounded;
 
-    assign quotient = e3_shifted[lane][40:1];
-    assign round = e3_shifted[lane][0];
+    assign quotient = fine_shifted[lane][40:1];
+    assign round = fine_shifted[lane][0];
     assign fits = (quotient[39:15] == {25{quotient[39]}});
     assign high = (!fits && !quotient[39]) || (fits && (quotient[15:0] == 16'h7FFF) && round);
     assign low = !fits && quotient[39];
@@ -521,15 +543,20 @@ module vdsp_mpipe
 
   // W
   // The result is held in three copies: media registers 0 to 15, 16 to 31, and the bypass.
-  logic w_load;
-  logic w_clk;
+  logic        w_load;
+  logic        w_clk;
   logic [31:0] e3_final;
 
   (* keep *) logic [31:0] w_result_copy0;
   (* keep *) logic [31:0] w_result_copy1;
   (* keep *) logic [31:0] w_result_copy2;
 
-  assign e3_final = e3_extract ? extract_result : e3_result;
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      e3_final[i] = e3_extract[i/8] ? extract_result[i] : e3_result[i];
+    end
+  end
+
   assign w_load = e3_media_wen && !kill_e2 && !stall;
 
   vdsp_clock_gate u_w_gate (

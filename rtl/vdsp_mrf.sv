@@ -56,9 +56,11 @@ module vdsp_mrf #(
   // READ PORTS
   always_comb begin
     for (int port = 0; port < 4; port++) begin
+      logic [MEDIA_REGS-1:0] select;
+      select = read_select[port];
       read_data[port] = '0;
       for (int r = 0; r < MEDIA_REGS; r++) begin
-        read_data[port] = read_data[port] | ({32{read_select[port][r]}} & m[r]);
+        read_data[port] = read_data[port] | ({32{select[r]}} & m[r]);
       end
     end
   end

@@ -297,6 +297,22 @@ def integer_predicate(c):
         a.ori(21, 21, 2, pred=2)
         c.save(21)
 
+    # compares in I1, read in the next bundle and again from the file
+    for predicate in range(1, 8):
+        other = 2 if predicate == 1 else 1
+        a.li(21, 0)
+        a.addi(0, 0, 0, end=False)
+        a.pcmp('EQ', predicate, other, 0, 0)
+        a.ori(21, 21, 1, pred=predicate)
+        a.addi(0, 0, 0, end=False)
+        a.pcmp('NE', predicate, other, 0, 0)
+        a.ori(21, 21, 2, pred=predicate)
+        a.nop()
+        a.nop()
+        a.ori(21, 21, 4, pred=predicate)
+        a.ori(21, 21, 8, pred=other)
+        c.save(21)
+
     # every kind of operation with p2 false
     a.pcmp('EQ', 1, 2, 0, 0)
     a.li(22, 11)

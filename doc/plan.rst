@@ -770,13 +770,13 @@ The outline is 3.5:1, with the long edges north and south. Starting utilization 
      -
      - 700,783
    * - standard cells with scan flops, ``MEDIA_REGS`` = 16
-     - 75,406 cells
-     - 1,090,941
+     - 78,036 cells
+     - 1,129,484
    * - core at 52%
-     - 3,479.52 x 990.36 um
-     - 3,445,963
+     - 3,513.60 x 1,001.70 um
+     - 3,519,573
 
-The core is 262 rows of 3.78 um by 7,249 sites of 0.48 um, a ratio of 3.51:1, and it sits 10 um inside the die (3,499.68 x 1,013.04 um). The plan estimated 750,000 um2 of cells and a core of about 3,071 x 877 um. The cells came out about 45% larger, so the outline grew with them and keeps the 52% of the plan.
+The core is 265 rows of 3.78 um by 7,320 sites of 0.48 um, a ratio of 3.51:1, and it sits 10 um inside the die (3,533.76 x 1,024.38 um). The cell figures are those of the frozen RTL after tie cells are spread and ABC's buffers removed, from the floorplan stage. The plan estimated 750,000 um2 of cells and a core of about 3,071 x 877 um. The cells came out about 50% larger, so the outline grew with them and keeps the 52% of the plan.
 
 Measured area
 ~~~~~~~~~~~~~
@@ -821,7 +821,7 @@ Every macro has its signal pins along one long edge, data across its whole width
      - MX, pins facing north
      - I-data way 1 low, I-data way 1 high, I-tag, gap, D-data way 1
 
-Each row holds three 256x64 and one 256x48 macro, 3 x 784.48 + 596.48 = 2,949.92 um. At 3,479.52 um of core width this leaves about 530 um per row for the port gap and the spacing between macros. The logic band is the core height less two macro rows, 990.36 - 2 x 118.78 = 752.8 um.
+Each row holds three 256x64 and one 256x48 macro, 3 x 784.48 + 596.48 = 2,949.92 um. At 3,513.60 um of core width this leaves about 564 um per row for the port gap and the spacing between macros. The logic band is the core height less two macro rows, 1,001.70 - 2 x 118.78 = 764.1 um.
 
 Logic follows the data. Fetch, way select and align sit under the I-cache macros at the west end, with the ring node. Decode, the integer file and the integer pipes sit in the middle. The LSU sits between the D-cache data macros and the D-cache tag, and the media file and media pipes sit at the east end under the stream gap. The operand buses of the bypass network run east to west along the middle of the band.
 

@@ -33,17 +33,17 @@ report_design_area
 
 # OUTLINE
 # Starting utilization is 52% of the core, counting cells with scan flops, clock gates
-# and tie cells before timing repair, plus the eight macros. From synthesis with
-# MEDIA_REGS = 16:
-#   75,406 cells without ABC buffers, 8,073 of them ties       972,351 um2
-#   8,170 flops replaced by scan flops, 14.5 um2 each          118,590 um2
+# and tie cells before timing repair, plus the eight macros. From synthesis of the
+# frozen RTL:
+#   78,036 cells without ABC buffers                          1,005,742 um2
+#   8,525 flops replaced by scan flops                          123,742 um2
 #   6 macros of 784.48 x 118.78 and 2 of 596.48 x 118.78        700,783 um2
-#   core at 52%: 1,791,724 / 0.52                             3,445,623 um2
-# At 3.5:1 that is 3,472.7 x 992.2 um. Rounded to 262 rows of 3.78 um and 7,249 sites
-# of 0.48 um, the core is 3,479.52 x 990.36 um (52.0%, 3.51:1). The core sits 10 um
+#   core at 52%: 1,830,267 / 0.52                             3,519,744 um2
+# At 3.5:1 that is 3,509.9 x 1,002.8 um. Rounded to 265 rows of 3.78 um and 7,320 sites
+# of 0.48 um, the core is 3,513.60 x 1,001.70 um (52.0%, 3.51:1). The core sits 10 um
 # inside the die on the site and row grids, which leaves room for the pins.
-set core_width  3479.52
-set core_height 990.36
+set core_width  3513.60
+set core_height 1001.70
 set core_x0     10.08
 set core_y0     11.34
 set core_x1     [expr {$core_x0 + $core_width}]

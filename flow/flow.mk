@@ -82,7 +82,7 @@ clean-flow:
 # STAGES AFTER PLACEMENT
 CTS_HASH   := $(call chain_hash,$(PLACE_HASH),$(addprefix $(FLOW_SCRIPTS)/,setup.tcl stage_timing.tcl cts.tcl) $(PROJECT_ROOT)/constraints/func.sdc)
 ROUTE_HASH := $(call chain_hash,$(CTS_HASH),$(FLOW_SCRIPTS)/route.tcl)
-ECO_HASH   := $(call chain_hash,$(ROUTE_HASH),$(FLOW_SCRIPTS)/eco.tcl)
+ECO_HASH   := $(call chain_hash,$(ROUTE_HASH),$(addprefix $(FLOW_SCRIPTS)/,eco.tcl extract.tcl))
 FINAL_HASH := $(call chain_hash,$(ECO_HASH),$(FLOW_SCRIPTS)/finish.tcl)
 GDS_HASH   := $(call chain_hash,$(FINAL_HASH),$(PROJECT_ROOT)/flow/flow.mk)
 

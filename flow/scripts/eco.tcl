@@ -17,10 +17,15 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
 # EXTRACTED TIMING
-# Nets that the repairs below change lose their extracted parasitics and fall back to
-# the placement estimate.
+# Extraction drops the router's patches and leaves wires that the detailed router
+# cannot read back (DRT-1010), so the routed block is extracted in a session of its
+# own. Nets that the repairs below change lose their extracted parasitics and fall back
+# to the placement estimate.
+exec openroad -no_init -exit $::env(PROJECT_ROOT)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
-read_extracted_parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR)/parasitics_$corner.spef
+}
 report_stage 5_3_before_eco
 
 # LAYOUT BEFORE REPAIR
@@ -111,8 +116,9 @@ repair_design
 set_case_analysis 0 $scan_controls
 
 # SETUP REPAIR
-# The worst 30% of the failing endpoints, as after the tree.
-repair_timing -setup -repair_tns 30 -verbose
+# The worst 30% of the failing endpoints, as after the tree. On the first routed block
+# the worst slack stopped moving after 200 moves, and 1,300 more took 15 minutes.
+repair_timing -setup -repair_tns 30 -max_iterations 400 -verbose
 
 # HOLD REPAIR
 set scan_enable [get_ports scan_en]
@@ -197,7 +203,11 @@ if {[dict size $changed] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -congestion_iterations 100 -congestion_report_file $reports/5_3_eco_congestion.rpt
+  # The clock skew buffers crowd the integer register file, where the first ECO ended
+  # with about 90 edges over capacity by one or two tracks. The global route may end
+  # with such a small overflow, which the detailed router clears.
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_3_eco_congestion.rpt \
+    -allow_congestion
 
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
     -verbose 1
@@ -206,6 +216,11 @@ if {[dict size $changed] > 0} {
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1
+
+    # The repair's own incremental route marks the guides congested, and the detailed
+    # router refuses them (DRT-0352), so the guides are made once more on the terms of
+    # the first global route.
+    global_route -congestion_iterations 100 -allow_congestion
     detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
       -verbose 1
     incr antenna_rounds

@@ -155,6 +155,22 @@ standard cell area without the eight macros (700,783 um2).
      -
      -
      - 1,421,503
+   * - `route_first_pass <route_first_pass.rst>`_
+     - detailed route, extracted timing; the ECO stage stopped three times
+     - -1.022
+     - -241.1
+     - -0.356
+     - 0
+     - 0
+     - 1,439,015
+   * - `place_frozen <place_frozen.rst>`_
+     - detailed placement of the frozen RTL on its outline
+     - +0.041
+     - 0
+     - -0.21
+     -
+     -
+     - 1,245,412
 
 The RTL changed between these runs, so their figures are not a series. The record of
 each run names what it was run on.

@@ -53,3 +53,16 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 set_input_delay {*}$core -max 16.0 -add_delay [get_ports cfg_rst_n]
 set_input_delay {*}$core -min 0.0 -add_delay [get_ports cfg_rst_n]
+
+# RESETS
+# The tester holds both resets inactive for the whole shift, and releases them only in
+# functional mode, which bounds their wires. Hold and removal from them have no meaning
+# here.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# CROSSINGS
+# With scan_en high every flop captures its scan input, so the functional data pins of
+# the synchronizer first stages take nothing in this mode. Setup on them stays timed.
+set first_stages [get_pins {*_sync*.stage1*/D}]
+set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
+set_false_path -hold -from [get_clocks clk] -to $first_stages

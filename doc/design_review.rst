@@ -44,13 +44,13 @@ Tests are named by the testbench run (``+test=NAME``) or by the flow run that ch
      - high
      - Zero-overhead hardware loop over whole lines, and a workload window in which the loop wraps (Hardware loop, Sustained workload).
      - testbench run workload (``macs_per_kcycle`` 4000), testbench run loop
-     - passed: 4000 (bench, 305fd18)
+     - passed: 4000 (bench, 305fd18; again in the sign-off run of 5b5d196)
    * - 6
      - The tag macros power up random, so about a quarter of the D-cache lines looked valid and dirty, and a copy-back miss could write 8 random bytes to a random address. The first I-cache tag read was unknown in four-state simulation.
      - high
      - A sweep of the 256 sets of both tag macros after every core reset, with fetch and the LSU held. A core reset discards dirty lines and queued stores (Clocks, resets and modes, Resets).
      - four-state reset simulation, gate-level simulation from random macro contents, testbench run reset_core
-     - reset_core passed (bench, 305fd18); the four-state simulation cannot read the RTL yet and passes on the synthesized netlist; gate-level simulation not run
+     - reset_core passed (bench, 305fd18); the four-state simulation passes on the RTL (12,827 samples, db2bcaf); gate-level simulation from three random starts and all ones passed 24 of 24 on the synthesized and routed netlists (sign-off run of 5b5d196)
    * - 7
      - The ring had seen the snapshot acknowledge and was reading the held value when a core reset cleared the holding register, so it returned 0x0000_3456 for 0x0012_3456 as valid.
      - medium
@@ -62,13 +62,13 @@ Tests are named by the testbench run (``+test=NAME``) or by the flow run that ch
      - medium
      - All eight macros unturned in two rows with pins facing the logic band, and Metal5 stripes of each net over both the ``VDD!`` and ``VDDARRAY!`` windows of every macro (Floorplan).
      - placement run, grid and macro checks, and the unconnected-supply check at placement
-     - macro supply vias in both windows pass the floorplan check at placement (c6fd300); the grid check of sign-off not run
+     - macro supply vias in both windows pass the floorplan check at placement (c6fd300); sign-off's grid (7 of 7) and macros (11 of 11) checks pass on the routed block (sign-off run of 5b5d196)
    * - 9
      - A W result bit drives 31 write muxes and the bypass (36 sinks), a load result bit about 72 and an extract shift bit 80 selects. Timing-driven cloning never touches them, because they meet timing.
      - high
      - These registers are split by count in the RTL (Timing budgets, Fanout).
      - fanout script on the synthesized and routed netlists
-     - open: 54 flops over 32 sinks in the synthesized and placed netlists (fanout script, 033da7d)
+     - passed: no flop over 32 sinks in the synthesized netlist and the routed block, worst 32 (fanout script, 5b5d196); 54 flops were over 32 at 033da7d
    * - 10
      - A full write-through queue had no stall, and one write at a time throttled stores, so a store in every bundle filled the four-entry queue after about five stores.
      - medium

@@ -171,6 +171,22 @@ standard cell area without the eight macros (700,783 um2).
      -
      -
      - 1,245,412
+   * - `route_frozen <route_frozen.rst>`_
+     - frozen RTL to GDS, routed and extracted after the ECO
+     - -0.927
+     - -7.0
+     - -0.095
+     - 0
+     - 0
+     - 1,458,901
+   * - `signoff_first <signoff_first.rst>`_
+     - full sign-off run on that GDS
+     - -0.736
+     - -2.05
+     - -0.059
+     -
+     - 0
+     - 1,458,901
 
 The RTL changed between these runs, so their figures are not a series. The record of
 each run names what it was run on.

@@ -4,30 +4,47 @@ VDSP is the four-issue VLIW media DSP of the machine-vision camera SoC. Each cyc
 
 ![Placed design: macro rows north and south, registers coloured by unit](runs/placement.png)
 
+![Routed clock tree: the trunk in yellow, local trees in green](runs/route_clock_tree.png)
+
 The specification is in doc/plan.rst, the ports and ring registers in doc/interface.rst, and the design review in doc/design_review.rst. Runs and their records are in runs/.
 
 ## Status
 
-The block is **not signed off**. The RTL, model, testbench, constraints and the flow through placement are complete at full size and checked on every landing. The stages after placement (clock tree, routing, timing ECO, fill, GDS) are scripted, and trial runs on an earlier placed database reached detailed routing (runs/cts_gate_clones.rst, runs/route_metal3.rst, runs/extraction_rc.rst): setup read -0.05 ns after the tree with estimated wires but -1.66 ns with extracted parasitics, so the routed block does not close yet. Neither `make signoff` nor the full `signoff run` has been run on the committed design, and the RTL is not frozen.
+The block is **not signed off**. The RTL is frozen at commit 5b5d196 (see RTL freeze below). The design has been carried through every stage to a routed database and GDS, and the full `signoff run` has been run on it. Its result and the open items are in runs/signoff_first.rst and signoff/pending. The worst misses are setup at the slow corner (-0.736 ns on 14 endpoints after extraction), hold on 4 scan data pins (-0.059 ns), and the `rtl` check, which finds the routed netlist unequal to the RTL on random runs. The stages after placement are not part of CI.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | placed WNS -0.119 ns, TNS -0.44 ns, 4 endpoints (ideal clocks, estimated parasitics) | place_setup_repair, bbde567 |
-| hold, slow and fast | met | -0.25 ns at placement (before the tree and hold repair) | place_setup_repair, bbde567 |
-| sustained throughput | 4000 MACs per 1000 cycles | 4000 | testbench run workload, c6fd300 |
-| latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, c6fd300 |
-| media stage balance | spread <= 1.13 ns | 1.73 ns spread (E1 6.82, E2 6.19, E3 5.09 ns) at placement | stage_balance script, bbde567 |
-| starting utilization | 52% | 52.6% | place_setup_repair, bbde567 |
-| outline | 3.5:1 | core 3,479.52 x 990.36 um (3.51:1), die 3,499.68 x 1,013.04 um | synth_media_regs, c6fd300 |
-| cells | about 34,000 planned, 68,000 locked ceiling | 75,406 after synthesis with ties (67,333 without), MEDIA_REGS 16 | synth_media_regs, 1f4d6bc |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, 865d4f7 |
-| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff coverage, 865d4f7 |
-| core-domain skew | <= 0.6 ns | not measured on the committed design (no clock tree in the committed flow yet) | |
-| fanout of execution-pipe flops | <= 32 sinks | 55 flops over 32, worst 138 | fanout script, bbde567 |
-| static IR drop | <= 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | -0.736 ns, 14 of 18,254 endpoints, TNS -2.05 ns (sign-off, extracted) | signoff_first, 5b5d196 |
+| hold, both modes and corners | met | -0.059 ns at the fast corner on 4 scan data pins | signoff_first, 5b5d196 |
+| sustained throughput | 4000 MACs per 1000 cycles | 4000 | sign-off bench, 5b5d196 |
+| latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, 5b5d196 |
+| media stage balance | spread <= 1.128 ns | 0.986 ns (E1 7.05, E2 6.32, E3 6.06 ns, extracted) | stage_balance script, 5b5d196 |
+| starting utilization | 52% | 52.0% | place_frozen, 7f401fa |
+| outline | 3.5:1 | core 3,513.60 x 1,001.70 um (3.51:1), die 3,533.76 x 1,024.38 um | place_frozen, 7f401fa |
+| cells | about 34,000 planned, 68,000 locked ceiling | 78,036 without ABC buffers, ties spread; sign-off size check passes | place_frozen, signoff_first |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff_first, 5b5d196 |
+| coverage | 90% lines and branches | passes (3 of 3 items) | signoff_first, 5b5d196 |
+| core-domain skew | <= 0.6 ns | 0.478 ns over 8,372 sinks (extracted) | core_skew script, 5b5d196 |
+| fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script, 5b5d196 |
+| static IR drop | <= 3% per rail | 0.11% on VDD, fed at the block pins (estimate for the block alone) | signoff_first, 5b5d196 |
+| power | | 149 mW on the workload at the typical corner | signoff_first, 5b5d196 |
+| routing, antennas, LVS | clean | clean | signoff_first, 5b5d196 |
+| DRC | clean | the kit's decks had not finished at landing | signoff_first, 5b5d196 |
+| scan | eight chains, shift through every chain | 8 chains of 169 to 1,194 flops, shift simulation passes | scan_shift script, 5b5d196 |
+| four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 5b5d196 |
 
-Open items stand in signoff/pending and tb/pending.
+Open items stand in signoff/pending, with the figure of each miss.
+
+## RTL freeze
+
+The RTL is frozen at commit 5b5d196. The die outline that 52% starting utilization gives for it at 3.5:1 is:
+
+| outline | width (um) | height (um) | ratio |
+|---|---|---|---|
+| die | 3,533.76 | 1,024.38 | 3.45:1 |
+| core | 3,513.60 | 1,001.70 | 3.51:1 |
+
+The core holds 1,830,267 um2 of cells and macros at the start of placement, 52.0% of its area (floorplan stage of 7f401fa). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -39,7 +56,7 @@ Open items stand in signoff/pending and tb/pending.
 | tb/ | self-checking top-level testbench (top `vdsp_tb`) |
 | constraints/ | SDC by mode: func.sdc, shift.sdc |
 | flow/ | ORFS synthesis settings and our own Tcl stages |
-| scripts/ | checks of the project's own (floorplan, fanout, stage balance, skew, scan shift, reset) |
+| scripts/ | checks of the project's own (floorplan, fanout, stage balance, clone list, skew, utilization, scan shift, reset) |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, run records, layout pictures |
 | doc/ | specification, interface, design review |
@@ -50,13 +67,18 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 
 ## Use
 
-The test command is `make check`. It runs the model tests, checks that the generated cases match their generator, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database, and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it.
+The test command is `make check`. It runs the model tests, checks that the generated cases match their generator, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database, and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement take about three hours on 8 threads and are not part of it.
 
 | command | what it does |
 |---|---|
 | `make model` | regenerate tests/cases from the model |
 | `make lint` | Verilator lint of the RTL |
-| `make bench` | the testbench under signoff |
+| `make bench`, `make coverage` | the testbench and its coverage under signoff |
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, each rerun only when its inputs change |
+| `make cts`, `make route`, `make final`, `make gds` | clock tree, routing with the timing ECO, fill and GDS |
 | `make check-floorplan`, `make early-ci` | floorplan and scan check, early sign-off |
+| `make own-checks` | the project's own checks on build/flow/6_final.odb (stage balance, fanout, clone list, skew, utilization, scan shift, four-state reset) |
+| `make signoff` | everything to GDS, then the full `signoff run` and the own checks |
 | `make check` | the landing checks |
+
+Each stage saves its database in build/flow and is redone when the content of its inputs changes. The thread count is pinned at 8 (`FLOW_THREADS`), since placement at another count gives another result.

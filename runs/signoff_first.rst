@@ -87,10 +87,11 @@ next ECO round.
 The first run also failed shift-mode hold and removal on 35 to 39 endpoints per corner,
 all from ``cfg_rst_n`` or into the first stages of synchronizers. The tester holds the
 resets during shift, and with scan enable high a first stage captures its scan input,
-not its data pin. The shift constraints now say so, with two false paths for hold only,
-and a second run of ``slack``, ``exceptions``, ``constrained`` and ``sdc`` with its own
-output folder left only the misses above in shift mode (``slack`` 34 of 39 items,
-``exceptions``, ``constrained`` and ``sdc`` passed).
+not its data pin. The shift constraints now say so, with false paths for hold only, and
+the resets keep the 16 ns port budget as a maximum delay from the pin, since
+``constrained`` wants an asynchronous input bounded once its hold is cut. A second run of
+``slack``, ``exceptions``, ``constrained`` and ``sdc`` with its own output folder left
+only the misses above in shift mode.
 
 RTL against the routed netlist
 ------------------------------

@@ -55,9 +55,10 @@ set_input_delay {*}$core -max 16.0 -add_delay [get_ports cfg_rst_n]
 set_input_delay {*}$core -min 0.0 -add_delay [get_ports cfg_rst_n]
 
 # RESETS
-# The tester holds both resets inactive for the whole shift. Their wires keep the port
-# budget as a bound from the pin, and hold and removal from them have no meaning here.
-set_max_delay 16.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# The tester holds both resets inactive for the whole shift, so hold and removal from
+# them have no meaning here. Their release stays bounded to one shift period after the
+# launching edge, counted with the 16 ns input delay above, as the clocked budget gave.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # CROSSINGS

@@ -87,9 +87,11 @@ next ECO round.
 The first run also failed shift-mode hold and removal on 35 to 39 endpoints per corner,
 all from ``cfg_rst_n`` or into the first stages of synchronizers. The tester holds the
 resets during shift, and with scan enable high a first stage captures its scan input,
-not its data pin. The shift constraints now say so, with false paths for hold only, and
-the resets keep the 16 ns port budget as a maximum delay from the pin, since
-``constrained`` wants an asynchronous input bounded once its hold is cut. A second run of
+not its data pin. The shift constraints now say so, with false paths for hold only. Since
+``constrained`` wants an asynchronous input bounded once its hold is cut, the resets
+also get a maximum delay of one shift period from the launching edge, counted with
+their 16 ns input delay. A first try at 16 ns forgot that input delay and failed setup
+and recovery in shift mode by 10.4 ns. A second run of
 ``slack``, ``exceptions``, ``constrained`` and ``sdc`` with its own output folder left
 only the misses above in shift mode.
 

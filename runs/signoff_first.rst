@@ -102,8 +102,16 @@ RTL against the routed netlist
 registers, 274 macro inputs and ``m_axi_bready`` different from the RTL on random runs,
 and reports 68 combinational loops that only the RTL has, through the media pipes' late
 operand selects. The same check passed on the RTL of bbde567 (before the freeze), so
-the cause lies in the changes of db2bcaf. It stands in signoff/pending, and its fix is an
-RTL change with this report as its reason.
+the cause lies in the changes of db2bcaf.
+
+The check's own read of the RTL (read_slang, proc, flatten) gives one strongly connected
+group of cells in decode, which ``scc`` in Yosys shows at lines 320 and 321 of
+vdsp_decode.sv. The media E1 pick chain writes ``e1_pick[order(k)]`` and reads it back in
+the same loop. Since db2bcaf the index is a function instead of an array parameter, and
+the reader keeps it as a dynamic index, so the whole vector feeds itself. Synthesis
+folds the index and has no loop, which is why ``equiv`` passes. With the pick held in a
+local variable, the same read finds no loop. That change was tried on a copy only. It
+needs a new pass through the flow, and it stands in signoff/pending until then.
 
 Electrical
 ----------

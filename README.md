@@ -21,15 +21,15 @@ The block is **not signed off**. The RTL is frozen at commit 5b5d196 (see RTL fr
 | media stage balance | spread <= 1.128 ns | 0.986 ns (E1 7.05, E2 6.32, E3 6.06 ns, extracted) | stage_balance script, 5b5d196 |
 | starting utilization | 52% | 52.0% | place_frozen, 7f401fa |
 | outline | 3.5:1 | core 3,513.60 x 1,001.70 um (3.51:1), die 3,533.76 x 1,024.38 um | place_frozen, 7f401fa |
-| cells | about 34,000 planned, 68,000 locked ceiling | 78,036 without ABC buffers, ties spread; sign-off size check passes | place_frozen, signoff_first |
+| cells | about 34,000 planned, 68,000 locked ceiling (1.5 times allowed after synthesis) | 69,625 logic cells without buffers and ties (153,596 in all); sign-off size check passes | signoff_first, 5b5d196 |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff_first, 5b5d196 |
-| coverage | 90% lines and branches | passes (3 of 3 items) | signoff_first, 5b5d196 |
+| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff_first, 5b5d196 |
 | core-domain skew | <= 0.6 ns | 0.478 ns over 8,372 sinks (extracted) | core_skew script, 5b5d196 |
 | fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script, 5b5d196 |
-| static IR drop | <= 3% per rail | 0.11% on VDD, fed at the block pins (estimate for the block alone) | signoff_first, 5b5d196 |
+| static IR drop | <= 3% per rail | 0.24% on VSS, 0.11% on VDD, fed at the block pins (estimate for the block alone) | signoff_first, 5b5d196 |
 | power | | 149 mW on the workload at the typical corner | signoff_first, 5b5d196 |
 | routing, antennas, LVS | clean | clean | signoff_first, 5b5d196 |
-| DRC | clean | the kit's decks had not finished at landing | signoff_first, 5b5d196 |
+| DRC | clean | clean (density not checked by sign-off) | signoff_first, 5b5d196 |
 | scan | eight chains, shift through every chain | 8 chains of 169 to 1,194 flops, shift simulation passes | scan_shift script, 5b5d196 |
 | four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 5b5d196 |
 

@@ -30,6 +30,7 @@ The block is **not signed off**. The RTL is frozen at commit 5b5d196 (see RTL fr
 | power | | 149 mW on the workload at the typical corner | signoff_first, 5b5d196 |
 | routing, antennas, LVS | clean | clean | signoff_first, 5b5d196 |
 | DRC | clean | clean (density not checked by sign-off) | signoff_first, 5b5d196 |
+| register cloning | issue valids, miss stall, bypass selects and multiplier operands copied by load group | miss stall and bypass selects copied, issue valids and multiplier operands not (117 registers in 51 sets) | clone_list script, 5b5d196 |
 | scan | eight chains, shift through every chain | 8 chains of 169 to 1,194 flops, shift simulation passes | scan_shift script, 5b5d196 |
 | four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 5b5d196 |
 

@@ -1,4 +1,20 @@
-source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+# LIBERTY AS SIGN-OFF READS IT
+# Sign-off times the block with the platform's copies of the kit's Liberty (standard
+# cells revision 0.1.3), and the stages before this one with the kit's own (revision
+# 0.1.4). On the routed block of the closure pass, with sign-off's parasitics, the worst
+# path read -0.830 ns with the kit's files and -0.660 ns with the platform's, which is
+# sign-off's figure. The ECO decides the last slack, so it reads the platform's files.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set sdc_func $::env(PROJECT_ROOT)/constraints/func.sdc
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach sram $srams {
+  read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+}
 source $::env(PROJECT_ROOT)/flow/scripts/stage_timing.tcl
 
 # DATABASE
@@ -136,6 +152,36 @@ proc lift_early_groups {} {
     [tcl::mathfunc::min {*}$arrivals] $latest $lifted $skew_buffers]
 }
 
+# CLOCK FANOUT
+# The tree stage built the cfg_clk root with 32 loads, against the kit's fanout limit of
+# 8, which binds clock nets too. Any clock buffer over the limit gets its loads split
+# into groups of eight at most, in order along the block, each behind a new buffer.
+proc split_clock_fanout {} {
+  set split 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      list [lindex [$iterm getAvgXY] 1] [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    }]
+    set count [llength $loads]
+    if {$count <= 8} continue
+    set groups [expr {int(ceil($count / 8.0))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {$group * $count / $groups}]
+      set last [expr {($group + 1) * $count / $groups - 1}]
+      set pins [get_pins [lmap load [lrange $loads $first $last] {lindex $load 1}]]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -buffer_name clock_fanout$split -net_name clock_fanout
+      incr split
+    }
+    puts "ECO: [$inst getName] drove $count loads, now $groups buffers"
+  }
+}
+
 # REMAINING HOLD MISSES
 # Hold repair buffers a pin where a short and a long path meet, as at the macro address
 # pins, and stops when the long path has no setup slack left. A delay cell then goes on
@@ -193,6 +239,7 @@ while {[extracted_misses] && $round < $max_rounds} {
 
   if {$round == 1} {
     lift_early_groups
+    split_clock_fanout
     report_clock_tree 5_3_skew
   }
 

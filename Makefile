@@ -8,7 +8,7 @@ PYTHON := python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: all model test-model check-cases check-pins final-picture lint bench bench-ci coverage check signoff clean
+.PHONY: all model test-model check-cases check-pins final-picture lint bench bench-ci coverage check signoff views clean
 
 all: place
 
@@ -64,9 +64,20 @@ final-picture:
 	$(or $(PYTHON_EXE),python3) flow/scripts/gds_picture.py $(FLOW_DIR)/6_final.gds \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(FLOW_DIR)/reports/final.png
 
+# COMMITTED VIEWS
+# The LEF abstract and the timing models of the hand-off are committed in views/, copied
+# from the hand-off folder by this target. Sign-off compares them with each rebuild
+# ([[rebuilt]] in signoff/vdsp.toml).
+COMMITTED_VIEWS := vdsp.lef vdsp_slow.lib vdsp_fast.lib
+
+views: handoff
+	mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+
 # FULL SIGN-OFF
-# The command judges the routed block; the project's own checks follow it.
-signoff: gds
+# The command judges the routed block and the views built from it; the project's own
+# checks follow it.
+signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) -k own-checks
 

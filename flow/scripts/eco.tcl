@@ -1,9 +1,12 @@
 # LIBERTY AS SIGN-OFF READS IT
-# Sign-off times the block with the platform's copies of the kit's Liberty (standard
-# cells revision 0.1.3), and the stages before this one with the kit's own (revision
-# 0.1.4). On the routed block of the closure pass, with sign-off's parasitics, the worst
-# path read -0.830 ns with the kit's files and -0.660 ns with the platform's, which is
-# sign-off's figure. The ECO decides the last slack, so it reads the platform's files.
+# Sign-off times the standard cells with the platform's copy of the kit's Liberty
+# (revision 0.1.3), and the stages before this one with the kit's own (revision 0.1.4).
+# On the routed block of the closure pass, with sign-off's parasitics, the worst path
+# read -0.830 ns with the kit's files and -0.660 ns with the platform's, which is
+# sign-off's figure. The ECO decides the last slack, so it reads the platform's cells.
+# The SRAMs stay on the kit's files: the platform's copies give the output pins'
+# max_capacitance as "6.4e-14" in a library whose unit is 1 pF, and every macro output
+# then reads as over its limit (472 pins). Sign-off reads 64 fF, as the kit's files do.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
@@ -12,8 +15,8 @@ define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach sram $srams {
-  read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
-  read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
 }
 source $::env(PROJECT_ROOT)/flow/scripts/stage_timing.tcl
 
@@ -228,6 +231,9 @@ proc repair_step {args} {
 # changes on the estimate and made the worst path worse (-0.632 to -0.927 ns), through
 # one small gate left driving a long rerouted net.
 set max_rounds 2
+
+# Setup is repaired with a margin for what rerouting the changed nets takes back.
+set ::setup_margin 0.05
 set round 0
 extract_block round0
 report_stage 5_3_before_eco
@@ -258,9 +264,9 @@ while {[extracted_misses] && $round < $max_rounds} {
   # trees from them, which stopped a trial on a net whose route reached one of its five
   # pins (RSZ-0074). Later rounds repair by sizing and swaps alone.
   if {$round == 1} {
-    repair_step repair_timing -setup -setup_margin 0.02 -repair_tns 30 -max_iterations 400 -verbose
+    repair_step repair_timing -setup -setup_margin $::setup_margin -repair_tns 30 -max_iterations 400 -verbose
   } else {
-    repair_step repair_timing -setup -setup_margin 0.02 -repair_tns 30 -max_iterations 400 -skip_buffering -verbose
+    repair_step repair_timing -setup -setup_margin $::setup_margin -repair_tns 30 -max_iterations 400 -skip_buffering -verbose
   }
   remove_rebuffer_chains "ECO round $round"
 

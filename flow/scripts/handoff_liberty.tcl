@@ -1,7 +1,10 @@
 # LIBRARIES OF ONE CORNER
 # setup.tcl loads both corners, so the libraries of the one modelled here are named
-# again.
+# again. The standard cells are the platform's copy of the kit's Liberty, which sign-off
+# and the ECO time the block with (the kit's own files are a later revision). The SRAMs
+# are the kit's files: the platform's copies misstate the output capacitance limit.
 set corner $::env(HANDOFF_CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 switch $corner {
@@ -18,7 +21,7 @@ switch $corner {
   }
 }
 define_corners $corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $lib_dir/sg13g2_stdcell_$cell_corner.lib
 foreach sram $srams {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }

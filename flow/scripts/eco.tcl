@@ -27,6 +27,14 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_block_wire_estimate
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# No new sg13g2_buf_1. A net that the ECO changes is timed on the placement estimate
+# until it is routed and extracted, and a rerouted net extracts at up to 2.5 times that
+# estimate. In the first ECO trial on the closure pass, the fanout repair put a
+# sg13g2_buf_1 ahead of six register file gate enables spread over 640 um; routed, its
+# net extracted at 0.54 pF with 3.4 ns of slew, and the worst path went from -0.660 to
+# -1.682 ns.
+set_dont_use sg13g2_buf_1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
@@ -92,12 +100,13 @@ proc net_pins {block} {
 
 # CLOCK SKEW
 # The tree was balanced on estimated wires, and on the extracted block its registers
-# spread further. Every group of registers that arrives more than 0.5 ns before the
-# latest register is clocked later by buffers ahead of its clock input. A group is a
-# clock gate with its registers, or a leaf buffer of registers clocked directly. A group
-# never becomes the latest. The macros are left out of the reference, since the tree
-# stage clocks them late on purpose: with them in, the closure pass lifted 558 groups
-# with 719 buffers. This runs in the first round only.
+# spread further. The tree stage clocks the macros late on purpose, within 0.55 ns of
+# every register, and the core skew target counts them with the registers. Every group
+# of registers that arrives more than 0.55 ns before the latest sink, macro or register,
+# is clocked later by buffers ahead of its clock input. A group is a clock gate with its
+# registers, or a leaf buffer of registers clocked directly. A group never becomes the
+# latest. On the routed block of the closure pass this lifts 312 groups with 344
+# buffers. This runs in the first round only.
 proc clock_group {pin} {
   set group ""
   for {set level 0} {$level < 4} {incr level} {
@@ -117,14 +126,9 @@ proc clock_group {pin} {
 }
 
 proc lift_early_groups {} {
-  set arrivals {}
-  dict for {pin arrival} [clock_arrivals clk] {
-    if {![string match *A_CLK $pin]} {
-      lappend arrivals $arrival
-    }
-  }
+  set arrivals [dict values [clock_arrivals clk]]
   set latest [tcl::mathfunc::max {*}$arrivals]
-  set target [expr {$latest - 0.5}]
+  set target [expr {$latest - 0.55}]
   set groups {}
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
     set arrival [get_property $pin arrival_max_rise]
@@ -233,7 +237,7 @@ proc repair_step {args} {
 set max_rounds 2
 
 # Setup is repaired with a margin for what rerouting the changed nets takes back.
-set ::setup_margin 0.05
+set ::setup_margin 0.15
 set round 0
 extract_block round0
 report_stage 5_3_before_eco

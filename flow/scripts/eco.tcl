@@ -227,16 +227,15 @@ proc repair_step {args} {
   }
 }
 
-# ROUNDS
-# Each round repairs on the extracted block, routes the changed nets, and is extracted
-# again. Rounds repeat until the extracted block holds setup, hold and the electrical
-# limits, two rounds at most, since a round reroutes every changed net and takes 30 to
-# 50 minutes on this block. On the first routed block, a single round timed its own
-# changes on the estimate and made the worst path worse (-0.632 to -0.927 ns), through
-# one small gate left driving a long rerouted net.
-set max_rounds 2
+# ROUND
+# The ECO repairs on the extracted block and routes the whole block again. On the first
+# routed block, a round timed its own changes on the estimate and made the worst path
+# worse (-0.632 to -0.927 ns), through one small gate left driving a long rerouted net.
+# A full detailed route takes about 50 minutes here, so there is one round; the
+# extraction after it is the stage's report.
+set max_rounds 1
 
-# Setup is repaired with a margin for what rerouting the changed nets takes back.
+# Setup is repaired with a margin for what routing the block again takes back.
 set ::setup_margin 0.15
 set round 0
 extract_block round0
@@ -299,10 +298,7 @@ while {[extracted_misses] && $round < $max_rounds} {
   }
 
   # CHANGED NETS
-  # Every net that gained, lost or moved a pin loses its wires. The global route then
-  # takes the wires of the other nets as they are and gives the changed ones new guides.
-  # An incremental global route around the repairs stops on the routed database
-  # (GRT-0703), because it looks for wires at the pins that the repairs moved.
+  # Every net that gained, lost or moved a pin, counted for the report.
   set changed {}
   dict for {name pins} [net_pins $block] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -321,32 +317,40 @@ while {[extracted_misses] && $round < $max_rounds} {
       }
     }
   }
-  puts "ECO round $round: [dict size $changed] nets to route again"
+  puts "ECO round $round: [dict size $changed] nets changed"
   if {[dict size $changed] == 0} break
 
-  foreach name [dict keys $changed] {
-    set wire [[$block findNet $name] getWire]
+  # REROUTE
+  # The whole block is routed again as the route stage routes it: every signal and clock
+  # wire is taken out, and global and detailed routing start afresh on the route stage's
+  # layers and adjustments. Routing only the changed nets around the wires that stayed
+  # gave them detours. In the trials of this ECO a fanout buffer's net with 9 loads
+  # within 640 um extracted at 1.05 pF, and a rerouted leaf clock net of the integer
+  # register file added 1.28 ns to its registers' clock, which broke hold by 1.3 ns.
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  # The clock skew buffers crowd the integer register file, where the first ECO ended
-  # with about 90 edges over capacity by one or two tracks. The global route may end
-  # with such a small overflow, which the detailed router clears.
-  global_route -congestion_iterations 100 -congestion_report_file $reports/5_3_eco_congestion.rpt \
-    -allow_congestion
+  pin_access
+  if {[catch {global_route -congestion_iterations 100 -verbose \
+               -congestion_report_file $reports/5_3_eco_congestion.rpt} message]} {
+    puts "ECO: global route ended with overflow ($message), routed again allowing it"
+    global_route -congestion_iterations 100 -verbose -allow_congestion \
+      -congestion_report_file $reports/5_3_eco_congestion.rpt
+  }
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  global_connect
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
-    -verbose 1
+    -drc_report_iter_step 5 -verbose 1
 
-  # Rerouted long nets can break the antenna rules again.
+  # Diodes added after detailed routing need the router once more for their own wires.
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1
-
-    # The repair's own incremental route marks the guides congested, and the detailed
-    # router refuses them (DRT-0352), so the guides are made once more on the terms of
-    # the first global route.
-    global_route -congestion_iterations 100 -allow_congestion
     detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
       -verbose 1
     incr antenna_rounds

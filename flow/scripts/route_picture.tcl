@@ -1,4 +1,9 @@
-read_db $::env(FLOW_DIR)/5_route.odb
+# The routed database by default; PICTURE_DB names another, such as 6_final.odb.
+if {[info exists ::env(PICTURE_DB)] && $::env(PICTURE_DB) ne ""} {
+  read_db $::env(PICTURE_DB)
+} else {
+  read_db $::env(FLOW_DIR)/5_route.odb
+}
 
 # ROUTED CLOCK TREE
 # Only the macros and the routed clock nets are drawn, since signal wires cover the

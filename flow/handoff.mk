@@ -100,3 +100,14 @@ $(HANDOFF_DIR)/SHA256SUMS: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDO
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)
+
+# REQUIREMENT 3 TABLES
+# Stage balance, fanout and the clone list with the table of every copy, as the own
+# checks wrote them on the routed database (make own-checks). A table that is missing
+# stops the target.
+HANDOFF_TABLES = stage_balance.log fanout.log clone_list.log clone_copies.txt
+
+.PHONY: handoff-tables
+handoff-tables:
+	mkdir -p $(HANDOFF_DIR)/requirement3
+	cp $(addprefix $(OWN_DIR)/,$(HANDOFF_TABLES)) $(HANDOFF_DIR)/requirement3/

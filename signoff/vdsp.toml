@@ -111,3 +111,18 @@ from = ["u_counters.hold_bundles", "u_counters.hold_cycles", "u_counters.hold_dm
         "u_counters.hold_imisses", "u_counters.hold_macs", "u_counters.hold_stalls",
         "u_counters.status_halted", "u_counters.status_addr", "u_counters.status_cause"]
 reason = "counter snapshot and halt status, held in clk until the ring has synchronized the toggle that announces them"
+
+# HAND-OFF VIEWS
+# The LEF abstract and the timing models of make handoff are committed in views/ (make
+# views). Each rebuild is compared with them.
+[[rebuilt]]
+committed = "views/vdsp.lef"
+built = "build/handoff/vdsp.lef"
+
+[[rebuilt]]
+committed = "views/vdsp_slow.lib"
+built = "build/handoff/vdsp_slow.lib"
+
+[[rebuilt]]
+committed = "views/vdsp_fast.lib"
+built = "build/handoff/vdsp_fast.lib"

@@ -204,6 +204,23 @@ standard cell area without the eight macros (700,783 um2).
      -
      - 1,526,193
 
+   * - `eco_closure <eco_closure.rst>`_
+     - ECO trials A to E on that routed block; E (one repair round, the whole block routed again) is the flow's ECO stage; extracted, sign-off's Liberty
+     - -1.224
+     - -42.9
+     - -0.105
+     - 0
+     - 0
+     -
+   * - `signoff_eco <signoff_eco.rst>`_
+     - sign-off timing on the database of trial E (fill and GDS made, no full run)
+     - -1.2235
+     - -42.94
+     - -0.105
+     -
+     -
+     -
+
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.
 

@@ -90,7 +90,8 @@ one repair round as D does and then routes the whole block again, as the route s
 routes it.
 
 A second round on C's first (a session of its own, not in the flow) repaired by
-sizing alone: 75 cells up, 4 hold buffers, 210 changed nets.
+sizing alone: 75 cells up, 4 hold buffers, 210 changed nets. Its antenna repair needed
+three reroutes, and it was stopped before its extraction to free the cores for E.
 
 What limits setup
 -----------------
@@ -113,3 +114,46 @@ Read on the routed block before the ECO, with sign-off's Liberty and parasitics:
   (100 flops) for ``sg13g2_sdfrbpq_2`` moves the worst slack from -0.660 to -0.639 ns
   and the total from -35.5 to -29.7 ns, on the same parasitics (a trial in a session of
   its own, not in the flow).
+
+Trial E, in the flow
+--------------------
+
+E is the ECO stage as committed (flow of ed661e4): one repair round on the extracted
+block, with the skew lift against the latest sink (311 groups, 343 buffers), the
+cfg_clk root split into four buffers, electrical repair, setup repair at a margin of
+0.15 ns, hold repair at 0.05 ns with ``scan_en`` free, no new ``sg13g2_buf_1``, and 996
+changed nets; then every wire is taken out and the block is routed again, global route,
+antenna repair on it, detailed route (about 55 minutes at 8 threads) and two rounds of
+diodes after it.
+
+Before the reroute, setup repair had reached -0.158 ns on the estimate of the changed
+nets. After it, extracted (flow report ``5_3_eco``, with sign-off's Liberty):
+
+.. code-block:: text
+
+   5_3_eco slow setup WNS   -1.224 ns  TNS     -42.94 ns
+   5_3_eco fast hold  WNS   -0.105 ns  TNS      -3.84 ns
+   5_3_eco failing endpoints: 152 setup, 113 hold
+   5_3_eco slew violations: 11
+   5_3_eco capacitance violations: 3
+   5_3_eco clk latency at 8453 registers: min 2.482 mean 2.711 max 3.055 ns, spread 0.573 ns
+   5_3_eco cfg_clk latency at 169 registers: min 0.692 mean 0.700 max 0.710 ns, spread 0.019 ns
+
+Sign-off's timing on the same block (`signoff_eco <signoff_eco.rst>`_) agrees: -1.2235 ns.
+Routing the whole block again did not keep the wires of the nets that the repair had
+left alone. The worst path is now I0's E2 result to its own branch redirect address,
+through nets of 0.366 and 0.601 pF driven by a ``sg13g2_buf_2`` and a ``sg13g2_buf_4``,
+where the routed block before the ECO had the I0 to I1 bypass at -0.660 ns. The detailed
+router's result moves the long nets of the smeared integer pipes from run to run by
+tenths of a picofarad, more than the ECO's repair gains. No ECO trial improved the
+worst setup slack of the routed block (-0.660 ns); hold and the electrical limits move
+with each reroute.
+
+The D-cache macros' clocks came out 0.45 to 0.54 ns after the register mean, and the
+registers' own spread is 0.573 ns.
+
+What would close setup is in the placement, not in an ECO: the integer pipes' E2
+registers and the logic between them within a few hundred micrometres, and the I-cache
+tag write data from fewer levels. A placement region for the integer pipes and decode
+failed detailed placement once (`place_integer_region <place_integer_region.rst>`_); no
+other guide was tried.

@@ -10,12 +10,12 @@ The specification is in doc/plan.rst, the ports and ring registers in doc/interf
 
 ## Status
 
-The block is **not signed off**. The last full `signoff run` was made on the routed block and GDS of 5b5d196 (runs/signoff_first.rst). A second pass from synthesis with the changes that run called for (runs/route_closure.rst) reached a routed database, whose timing and logic checks were run by `signoff run --only` (runs/signoff_route.rst): setup at the slow corner misses by 0.660 ns on 150 endpoints, hold at the fast corner by 0.071 ns on 49 macro pins, and the `rtl` check now passes. Its ECO made the block worse and was stopped, so that pass has no GDS and the full run has not been repeated on it. The stages after placement are not part of CI.
+The block is **not signed off**. The last full `signoff run` was made on the routed block and GDS of 5b5d196 (runs/signoff_first.rst). The second pass from synthesis (runs/route_closure.rst) routed at -0.660 ns by sign-off's timing (runs/signoff_route.rst). Its timing ECO was tried five ways (runs/eco_closure.rst): repairing on extracted parasitics and rerouting only the changed nets gave detours of up to 1.05 pF, and routing the whole block again after the repair moved other long nets. The ECO stage now in the flow (ed661e4) repairs once and routes the whole block again; `make gds` builds its fill and GDS, and sign-off's timing on that database (runs/signoff_eco.rst) reads setup -1.2235 ns at 152 endpoints, hold -0.105 ns at 113 D-cache macro address pins, 11 slew and 3 capacitance misses, clocks passing. No ECO trial improved the worst setup slack of the routed block: the integer pipes are spread over 1.3 mm of the band, and their long nets change with each reroute by more than repair gains. Closing setup needs the placement to keep them together. The full run was not repeated on this database. The stages after placement are not part of CI.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | -0.660 ns, 150 of 18,889 endpoints, TNS -35.5 ns (sign-off timing, extracted, before the ECO) | signoff_route, 9a377a7 |
-| hold, both modes and corners | met | -0.071 ns at the fast corner on 49 D-cache byte-mask pins; +0.028 ns typical, +0.132 ns slow | signoff_route, 9a377a7 |
+| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | -1.2235 ns, 152 of 18,889 endpoints, TNS -42.9 ns (sign-off timing on the ECO's database); -0.660 ns on the routed block before the ECO | signoff_eco, ed661e4; signoff_route, 9a377a7 |
+| hold, both modes and corners | met | -0.105 ns at the fast corner on 113 D-cache address pins; -0.033 ns at the typical corner on 6 scan data pins | signoff_eco, ed661e4 |
 | sustained throughput | 4000 MACs per 1000 cycles | 4000; an 8-tap image row filter reaches 3,047 with no stall | sign-off bench, 8873bfa; throughput, 8873bfa |
 | latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, 5b5d196 |
 | media stage balance | spread <= 1.128 ns | 0.600 ns (E1 6.65, E2 6.44, E3 6.05 ns, extracted) | stage_balance script, 9a377a7 |
@@ -26,7 +26,7 @@ The block is **not signed off**. The last full `signoff run` was made on the rou
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff_first, 5b5d196 |
 | coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff_first, 5b5d196 |
 | core-domain skew | <= 0.6 ns | 0.570 ns by sign-off's figure; 0.734 ns over 8,469 sinks by the core skew script, which fails | signoff_route, 9a377a7 |
-| clock slew, typical corner | <= 150 ps | 149.2 ps | signoff_route, 9a377a7 |
+| clock slew, typical corner | <= 150 ps | 103.4 ps | signoff_eco, ed661e4 |
 | fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script, 9a377a7 |
 | static IR drop | <= 3% per rail | 0.24% on VSS, 0.11% on VDD, fed at the block pins (estimate for the block alone) | signoff_first, 5b5d196 |
 | power | | 149 mW on the workload at the typical corner | signoff_first, 5b5d196 |

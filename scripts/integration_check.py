@@ -500,17 +500,22 @@ def check_layout(macro, lef_name, table):
         if not found["shapes"]:
             continue
         x0, y0, x1, y1 = pin_box(found["shapes"])
-        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        # The point where the pin meets the die edge, at the middle of its width: the
+        # table gives that point, whether the pin lies inside the outline with its outer
+        # side on the edge (the floorplan's pins) or straddles the edge.
+        edge = edge_of((x0, y0, x1, y1), width, height)
+        point = {"south": ((x0 + x1) / 2, 0.0), "north": ((x0 + x1) / 2, height),
+                 "west": (0.0, (y0 + y1) / 2), "east": (width, (y0 + y1) / 2)}.get(edge, ((x0 + x1) / 2, (y0 + y1) / 2))
         layers = sorted({shape[0] for shape in found["shapes"]})
-        if abs(centre[0] - row["x"]) > POSITION_TOLERANCE_UM or abs(centre[1] - row["y"]) > POSITION_TOLERANCE_UM \
-                or layers != [row["layer"]] or edge_of((x0, y0, x1, y1), width, height) != row["edge"]:
-            moved.append(f"{pin} at ({centre[0]:.3f}, {centre[1]:.3f}) on {'/'.join(layers)},"
+        if abs(point[0] - row["x"]) > POSITION_TOLERANCE_UM or abs(point[1] - row["y"]) > POSITION_TOLERANCE_UM \
+                or layers != [row["layer"]] or edge != row["edge"]:
+            moved.append(f"{pin} at ({point[0]:.3f}, {point[1]:.3f}) on {'/'.join(layers)} ({edge}),"
                          f" table ({row['x']:.2f}, {row['y']:.2f}) on {row['layer']}")
         direction = {"INPUT": "input", "OUTPUT": "output"}.get(found["direction"])
         if direction != row["direction"]:
             moved.append(f"{pin} DIRECTION {found['direction']}, table {row['direction']}")
     moved += [f"{pin} in the LEF, not in the table" for pin in sorted(signals) if pin not in table]
-    check(not moved, "pin table", f"{len(table)} ports of the table at their centre (within {POSITION_TOLERANCE_UM} um),"
+    check(not moved, "pin table", f"{len(table)} ports of the table on their edge at the table's point (within {POSITION_TOLERANCE_UM} um),"
           f" layer and edge, and no other pin" + examples(moved, "off"))
     return signals
 

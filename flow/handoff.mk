@@ -105,7 +105,7 @@ clean-handoff:
 # Stage balance, fanout and the clone list with the table of every copy, as the own
 # checks wrote them on the routed database (make own-checks). A table that is missing
 # stops the target.
-HANDOFF_TABLES = stage_balance.log fanout.log clone_list.log clone_copies.txt
+HANDOFF_TABLES = stage_balance.log stage_balance.rpt fanout.log clone_list.log cloned_registers.txt clone_copies.txt
 
 .PHONY: handoff-tables
 handoff-tables:

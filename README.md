@@ -18,21 +18,21 @@ The block is **not signed off**. The last full `signoff run` was made on the rou
 | hold, both modes and corners | met | -0.105 ns at the fast corner on 113 D-cache address pins; -0.033 ns at the typical corner on 6 scan data pins | signoff_eco, ed661e4 |
 | sustained throughput | 4000 MACs per 1000 cycles | 4000; an 8-tap image row filter reaches 3,047 with no stall | sign-off bench, 8873bfa; throughput, 8873bfa |
 | latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, 5b5d196 |
-| media stage balance | spread <= 1.128 ns | 0.600 ns (E1 6.65, E2 6.44, E3 6.05 ns, extracted) | stage_balance script, 9a377a7 |
+| media stage balance | spread <= 1.128 ns | 0.532 ns (E1 6.52, E2 6.34, E3 5.99 ns, extracted, kit Liberty) | stage_balance script on the ECO's database, ed661e4 |
 | starting utilization | 52% | 52.0% | floorplan stage, 0a63dec |
 | outline | die 3.5:1, die area <= 3,625,000 um2 | die 3,560.64 x 1,016.82 um (3.50:1, 3,620,530 um2), core 3,540.48 x 994.14 um | check-floorplan, 0a63dec |
 | pins | fixed positions, by interface and edge | 446 ports placed from the pin table, all on their edges, gaps and layers | check-floorplan, 0a63dec |
 | cells | about 34,000 planned, 68,000 locked ceiling (1.5 times allowed after synthesis) | 69,625 logic cells without buffers and ties (153,596 in all); sign-off size check passes | signoff_first, 5b5d196 |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff_first, 5b5d196 |
 | coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff_first, 5b5d196 |
-| core-domain skew | <= 0.6 ns | 0.570 ns by sign-off's figure; 0.734 ns over 8,469 sinks by the core skew script, which fails | signoff_route, 9a377a7 |
+| core-domain skew | <= 0.6 ns | 0.747 ns over 8,469 sinks by the core skew script (registers from 2.383 ns, D-cache data macro at 3.130 ns), which fails; sign-off's skew figure 0.546 ns | core_skew script and signoff_eco, ed661e4 |
 | clock slew, typical corner | <= 150 ps | 103.4 ps | signoff_eco, ed661e4 |
-| fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script, 9a377a7 |
+| fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script, ed661e4 |
 | static IR drop | <= 3% per rail | 0.24% on VSS, 0.11% on VDD, fed at the block pins (estimate for the block alone) | signoff_first, 5b5d196 |
 | power | | 149 mW on the workload at the typical corner | signoff_first, 5b5d196 |
 | routing, antennas, LVS | clean | clean | signoff_first, 5b5d196 |
 | DRC | clean | clean (density not checked by sign-off) | signoff_first, 5b5d196 |
-| register cloning | issue valids, miss stall, bypass selects and multiplier operands copied by load group | 153 registers in 60 sets; issue valids, miss stall and bypass selects copied where their loads spread over 150 um; each multiplier operand flop drives one gate, the late operand select, and needs no copy; worst slack of a copy -0.384 ns (E1) | clone_list script, 9a377a7 |
+| register cloning | issue valids, miss stall, bypass selects and multiplier operands copied by load group | 153 registers in 60 sets; issue valids, miss stall and bypass selects copied where their loads spread over 150 um; each multiplier operand flop drives one gate, the late operand select, and needs no copy; worst slack of a copy's stage -0.705 ns | clone_list script, ed661e4 |
 | scan | eight chains, shift through every chain | 8 chains of 169 to 1,208 flops, shift simulation passes | scan_shift script, 9a377a7 |
 | four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 9a377a7 |
 

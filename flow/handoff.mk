@@ -47,7 +47,7 @@ $(HANDOFF_DIR)/vdsp.v $(HANDOFF_DIR)/vdsp_pg.v &: $(HANDOFF_INPUTS) $(HANDOFF_SC
 	$(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/netlist.log $(HANDOFF_SCRIPTS)/handoff_netlist.tcl
 
 # ABSTRACT
-# OpenROAD writes the pins and the outline. The helper adds the antenna figures of each
+# OpenROAD writes the pins and the outline. handoff_lef.py adds the antenna figures of each
 # port and replaces the obstructions.
 $(HANDOFF_DIR)/vdsp.lef: $(HANDOFF_INPUTS) $(addprefix $(HANDOFF_SCRIPTS)/,handoff_lef.tcl handoff_lef.py)
 	$(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/lef.log $(HANDOFF_SCRIPTS)/handoff_lef.tcl

@@ -83,10 +83,12 @@ The test command is `make check`. It runs the model tests, checks that the gener
 | `make check-pins` | the pin table (flow/pins.csv) and its document against flow/pins_table.py |
 | `make throughput` | the 8-tap filter over image rows on the RTL, against the model (runs/throughput.rst) |
 | `make handoff` | the hand-off views of build/flow/6_final.odb into build/handoff |
+| `make views` | copy the LEF abstract and the timing models from build/handoff into views/, which sign-off compares with each rebuild |
+| `make handoff-tables` | the stage balance, fanout and clone tables of the own checks into build/handoff/requirement3 |
 | `make integration-check`, `make parent-trial` | the views read as the chip would, and the block between stand-in neighbours |
 | `make integration-check-bad`, `make parent-trial-bad` | both checks on faulty views, passing only if the checks fail |
 | `make own-checks` | the project's own checks on build/flow/6_final.odb (stage balance, fanout, clone list, skew, utilization, scan shift, four-state reset) |
-| `make signoff` | everything to GDS, then the full `signoff run` and the own checks |
+| `make signoff` | everything to GDS and the hand-off views, then the full `signoff run` and the own checks |
 | `make check` | the landing checks |
 
 Each stage saves its database in build/flow and is redone when the content of its inputs changes. The thread count is pinned at 8 (`FLOW_THREADS`), since placement at another count gives another result.

@@ -50,3 +50,16 @@ names:
 The multiplier operand flops each drive one gate, the late operand select, so none has a
 copy. The worst copy's stage misses by 0.705 ns on this database, against 0.384 ns on
 the routed block before the ECO; the stage's setup miss is the one in signoff/pending.
+
+Other own checks on the same database
+-------------------------------------
+
+.. code-block:: text
+
+   FAIL core_skew  0.747 ns of 0.6 allowed over 8469 sinks (6_final.odb, extracted)
+   PASS utilization  63.5% (102273 cells 1,535,681 um2 and macros 700,783 um2 in a core of 3,519,733 um2; 6_final.odb)
+   PASS scan_shift  8 chains of 169 to 1208 flops, each pattern arrived after exactly its length (6_final.odb)
+   PASS reset_4state  no control output unknown after reset, 12827 samples (RTL)
+
+Core skew runs from 2.383 ns at a decode register to 3.130 ns at a D-cache data macro's
+clock; it stands in signoff/pending.

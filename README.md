@@ -33,8 +33,8 @@ The block is **not signed off**. The last full `signoff run` was made on the rou
 | routing, antennas, LVS | clean | clean | signoff_first, 5b5d196 |
 | DRC | clean | clean (density not checked by sign-off) | signoff_first, 5b5d196 |
 | register cloning | issue valids, miss stall, bypass selects and multiplier operands copied by load group | 153 registers in 60 sets; issue valids, miss stall and bypass selects copied where their loads spread over 150 um; each multiplier operand flop drives one gate, the late operand select, and needs no copy; worst slack of a copy's stage -0.705 ns | clone_list script, ed661e4 |
-| scan | eight chains, shift through every chain | 8 chains of 169 to 1,208 flops, shift simulation passes | scan_shift script, 9a377a7 |
-| four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 9a377a7 |
+| scan | eight chains, shift through every chain | 8 chains of 169 to 1,208 flops, shift simulation passes | scan_shift script, ed661e4 |
+| four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, ed661e4 |
 
 Open items stand in signoff/pending, with the figure of each miss.
 

@@ -243,6 +243,22 @@ standard cell area without the eight macros (700,783 um2).
      -
      - 0
      - 1,556,075
+   * - `route_margin <route_margin.rst>`_
+     - route stage with 0.5 ns of setup margin on the global routes, routed and extracted
+     - -0.989
+     - -22.30
+     - -0.150
+     - 0
+     - 0
+     - 1,558,379
+   * - `eco_rounds <eco_rounds.rst>`_
+     - first ECO round on the rebuilt third pass, routed and extracted by the flow
+     - -0.145
+     - -0.54
+     - +0.034
+     - 0
+     - 0
+     - 1,560,097
 
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.

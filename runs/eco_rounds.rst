@@ -1,0 +1,95 @@
+ECO in extracted rounds with locked legalization
+================================================
+
+The ECO stage now repairs the routed block in rounds, each timed on the extraction of
+the one before and ended by routing only the nets that it changed, in the free tracks
+around all others, and extracting again. It ran on the rebuild of the third pass
+(`route_margin <route_margin.rst>`_, routed block -0.704 ns), as ``make gds`` on 8
+threads with the stage of this commit.
+
+What a round does
+-----------------
+
+- Opens the incremental global route on the routed database, estimates every net by
+  placement with the calibrated wire values of the route stage, and reads the
+  extraction over the estimate, so that only nets that the round changes are estimated.
+- Buffers the register and macro clock pins whose slew at the slow corner is over 0.18
+  ns (about the typical corner's 150 ps limit), with a ``sg13g2_buf_8`` at their centre
+  and only those pins on it. The clock root is left alone.
+- Changes hold delay cells on failing setup paths that have hold slack to spare back into
+  wire (one cell).
+- Repairs slew and capacitance with 20% margin and both scan controls free, then setup
+  with 0.1 ns margin over every failing endpoint, then hold with 0.08 ns margin with
+  ``scan_en`` free, three times over.
+- After each repair pass, legalizes the new and resized cells with every other cell
+  locked, and estimates again the nets of every cell that was added, resized or moved.
+  A move does not change the timing graph's parasitics by itself: in a session on the
+  placed block, a repair that read +0.066 ns read +0.045 ns once its 76 moved cells'
+  nets were estimated again, the same as a full new estimate. In the first trial of
+  this method (the session before, not in the flow) the moved cells kept the
+  parasitics of their old places, one of them 152 um away, and paths that the repair
+  had met read -0.3 to -0.5 ns once routed.
+- Destroys the wires of every net that gained, lost or moved a pin, closes the
+  incremental global route, which gives those nets new guides, and routes them in
+  detail, with antenna repair after it.
+
+Round 1 on the rebuilt third pass
+---------------------------------
+
+Round 1 read the routed block at -0.704 ns (101 endpoints), hold -0.158 ns with
+``scan_en`` free, 10 slew and capacitance misses and 2 clock pins over 0.18 ns of slew.
+It put 2 buffers on those clock pins, changed 1 delay cell back, and in three passes
+inserted 33 buffers for slew and capacitance, 8 buffers and 86 sized cells and 20 pin
+swaps for setup, and 49 hold buffers. Legalization moved 290 cells by 3,520 um in all
+(142 um at most) after the first pass, 8 after the second and none after the third;
+the repair read +0.102 ns on the estimate at the end. 700 nets changed. Their detailed
+route ended with no violations after about 70 minutes on 8 threads, three antenna
+faults took one diode round, and the extraction of the result read (flow report
+``5_3_round1``, the flow's extraction, scaled as sign-off scales it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - routed block (``5_route``)
+     - after round 1 (``5_3_round1``)
+   * - setup, slow corner
+     - -0.704 ns, TNS -21.13 ns, 101 endpoints
+     - -0.145 ns, TNS -0.54 ns, 7 endpoints
+   * - hold, functional mode
+     - -0.158 ns slow, -0.120 ns fast
+     - +0.223 ns slow, +0.034 ns fast
+   * - hold with ``scan_en`` free, both corners
+     - -0.158 ns
+     - +0.034 ns
+   * - slew and capacitance misses (scan controls free)
+     - 10
+     - 0
+   * - clock pins over 0.18 ns of slew, slow corner
+     - 2 (0.277 and 0.251 ns)
+     - 0
+   * - clk latency at the registers
+     - mean 2.734 ns, spread 0.426 ns
+     - mean 2.739 ns, spread 0.503 ns
+
+All seven failing endpoints are I0's: six start at ``late_a_high[3]`` and end at its E2
+result and branch redirect address (-0.145 to -0.033 ns), one runs from I1's E2 result
+into I0's loop flag (-0.031 ns). The worst leaves its register on the gated tree at
+2.749 ns and is captured on the register tree, through ten buffers that placement,
+the route stage and the ECO put on the operand's spread loads:
+
+.. code-block:: text
+
+   u_exec.g_ipipe[0].u_ipipe.late_a_high[3]$_DFF_P_ to u_exec.g_ipipe[0].u_ipipe.e2_result[5]$_DFF_P_  -0.145 ns
+     7    0.106    0.185    0.393    3.986 ^ place47033/X (sg13g2_buf_4)
+     5    0.133    0.127    0.235    4.601 ^ place45119/X (sg13g2_buf_8)
+     2    0.285    0.211    0.245    4.847 ^ wire56103/X (sg13g2_buf_8)
+     3    0.066    0.250    0.527    5.373 v _154933_/Y (sg13g2_inv_2)
+     3    0.056    0.292    0.468    6.284 v place44240/X (sg13g2_buf_1)
+
+The registers' clock spread grew by 0.08 ns (latest register at 3.051 ns against 2.973
+ns before); which register is the latest, and whether it sits behind one of the two
+clock slew buffers, was not traced.
+
+The stage runs up to two rounds and stops when the extraction has no miss. The second
+round started on the result above; its figures are not in this record.

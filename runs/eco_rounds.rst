@@ -91,5 +91,26 @@ The registers' clock spread grew by 0.08 ns (latest register at 3.051 ns against
 ns before); which register is the latest, and whether it sits behind one of the two
 clock slew buffers, was not traced.
 
+Sign-off's timing on the database of round 1
+--------------------------------------------
+
+``signoff run signoff/vdsp.toml -D layout=5_3_round1 --only
+corners,parasitics,slack,clocks,electrical`` (its own output folder, 6 minutes, flow of
+86aca73) ended SIGNOFF FAIL with corners and parasitics passing. Setup reads -0.14477
+ns at the same seven endpoints (the flow's extraction read -0.145 ns). Electrical and
+clocks failed only on their pending rows: nothing misses under them, so the slew,
+capacitance and clock slew rows are taken out. One hold miss is left, in shift mode at
+the fast corner, which the ECO does not time:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.14477 ns, late_a_high[3]/Q to e2_result[5]/D; 7 of 18920 endpoints miss, by 0.544 ns in all
+   fail hold/shift/fast_1p32V_m40C: -0.017846 ns, scan_in[3] to u_fetch.u_icache.data_q[2][9]$_DFF_P_/SCD; 1 of 27516 endpoints miss
+
+The port ``scan_in[3]`` reaches the first flop of chain 3 through its input buffer
+alone (0.067 ns). The ECO reads the functional constraints with ``scan_en`` free, so
+its hold repair saw this flop's scan input only from the chain, never from the port
+with the shift mode's input budget. Timing both modes' constraints in the ECO is open.
+
 The stage runs up to two rounds and stops when the extraction has no miss. The second
 round started on the result above; its figures are not in this record.

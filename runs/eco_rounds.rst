@@ -112,5 +112,20 @@ alone (0.067 ns). The ECO reads the functional constraints with ``scan_en`` free
 its hold repair saw this flop's scan input only from the chain, never from the port
 with the shift mode's input budget. Timing both modes' constraints in the ECO is open.
 
-The stage runs up to two rounds and stops when the extraction has no miss. The second
-round started on the result above; its figures are not in this record.
+Round 2 and the stage's round count
+-----------------------------------
+
+The run went on into a second round on the extraction of round 1: it repaired 26 cells
+by sizing, 7 buffers and 14 pin swaps for setup and 5 hold buffers, read +0.104 ns on
+the estimate, legalized 60 cells (one moved by 128 um, not traced) and found 180 changed
+nets. The session then stopped with a segmentation fault (signal 11) in the reroute of
+those nets, between the count of changed nets and the detailed router, that is while
+their wires were destroyed or the incremental global route was closed; which of the two
+was not traced. A trial of a second round on the third pass, in an earlier session of
+its own, also ended in a segmentation fault after RSZ-0074 on antenna diodes. The stage
+therefore runs one round (``max_rounds 1``): ``make gds`` passes the database of round 1
+on to fill and GDS. That one-round stage has not itself been run to its end; its round
+is the one above, and the steps after the round (antenna check, supply connection,
+database and reports) were run on the database of round 1 in a session of their own,
+which wrote ``5_eco.odb`` and read -0.145 ns and +0.034 ns as above.
+The segmentation fault of the second round is a listed miss of the flow.

@@ -297,8 +297,11 @@ proc repair_step {args} {
 # along their new guides. Each round is extracted, and the next one repairs what the
 # routes took back. On the rebuilt third pass the first round took the routed block
 # from -0.704 to -0.145 ns, with no hold, slew or capacitance miss (flow of the commit
-# that brought in the locked legalization).
-set max_rounds 2
+# that brought in the locked legalization). The second round of that run repaired the
+# result to +0.104 ns on the estimate, found 180 changed nets, and stopped with a
+# segmentation fault in the reroute of those nets (destroying their wires or closing the
+# incremental global route; not traced). Until that is found, the stage runs one round.
+set max_rounds 1
 set ::setup_margin 0.1
 # The first trial of this round repaired hold with 0.05 ns of margin and read -0.024 ns
 # at the fast corner once routed and extracted.

@@ -10,7 +10,7 @@ The specification is in doc/plan.rst, the ports and ring registers in doc/interf
 
 ## Status
 
-The block is **not signed off**. The last full `signoff run` was made on the routed block and GDS of 5b5d196 (runs/signoff_first.rst). Two passes from synthesis followed. The closure pass (runs/route_closure.rst) routed at -0.660 ns by sign-off's timing (runs/signoff_route.rst), and no form of its timing ECO improved that (runs/eco_closure.rst). The study of its global routes against extraction (runs/route_estimate.rst) found the long nets 1.3 to 1.5 times heavier than estimated, with detours from incremental rerouting of up to 3.7 times the pins' span, and a worst slack on fresh global routes that resistance-aware layer assignment moved from -1.185 to -0.525 ns. The third pass (runs/route_resistance.rst, 07763d7) carries those findings: the routed block reads setup -0.704 ns at 101 endpoints (TNS -21.1 ns, from -35.5 ns), hold -0.158 ns at the D-cache tag macro's sweep address, 9 slew and 1 capacitance misses, and 230.7 ps of clock slew at the typical corner on 2 pins, by sign-off's timing. Its first ECO round met hold and the electrical limits but took setup to -1.304 ns once the changed nets were routed again. The project's own checks all pass on the routed block, core skew at 0.407 ns. The full `signoff run` on this pass's GDS, with the ECO stage passing the routed block on unchanged (runs/signoff_resistance.rst), ended SIGNOFF FAIL: DRC, LVS, routing, antennas, power (160.4 mW), drop (0.156%), the logic checks and the bench pass; setup, hold, clock slew and the electrical limits stay open, and crossings failed on the reset bypass of the shift mode, which is now listed and passes. A rebuild of the third pass on a new machine gave its routed block again to the picosecond (runs/route_margin.rst); a route stage that repaired setup with 0.5 ns of margin on the global routes routed worse (-0.989 ns), since the loss to extraction sits on a few long nets. The ECO stage now repairs in extracted rounds, with the changed cells legalized around locked neighbours and their nets estimated again after each move (runs/eco_rounds.rst): its first round took the rebuilt routed block from -0.704 to -0.145 ns (7 endpoints, all in I0), hold to +0.034 ns with `scan_en` free, and the slew, capacitance and clock slew misses to none, by the flow's extraction. Sign-off's timing on that round's database agrees (-0.14477 ns) and finds no slew, capacitance or clock slew miss, so those pending rows are gone; it finds one hold miss of -0.018 ns in shift mode at the fast corner, from the port scan_in[3] to the first flop of its chain, which the ECO does not time. The full `signoff run` has not been made on the ECO's result. The stages after placement are not part of CI.
+The block is **not signed off**. The last full `signoff run` was made on the routed block and GDS of 5b5d196 (runs/signoff_first.rst). Two passes from synthesis followed. The closure pass (runs/route_closure.rst) routed at -0.660 ns by sign-off's timing (runs/signoff_route.rst), and no form of its timing ECO improved that (runs/eco_closure.rst). The study of its global routes against extraction (runs/route_estimate.rst) found the long nets 1.3 to 1.5 times heavier than estimated, with detours from incremental rerouting of up to 3.7 times the pins' span, and a worst slack on fresh global routes that resistance-aware layer assignment moved from -1.185 to -0.525 ns. The third pass (runs/route_resistance.rst, 07763d7) carries those findings: the routed block reads setup -0.704 ns at 101 endpoints (TNS -21.1 ns, from -35.5 ns), hold -0.158 ns at the D-cache tag macro's sweep address, 9 slew and 1 capacitance misses, and 230.7 ps of clock slew at the typical corner on 2 pins, by sign-off's timing. Its first ECO round met hold and the electrical limits but took setup to -1.304 ns once the changed nets were routed again. The project's own checks all pass on the routed block, core skew at 0.407 ns. The full `signoff run` on this pass's GDS, with the ECO stage passing the routed block on unchanged (runs/signoff_resistance.rst), ended SIGNOFF FAIL: DRC, LVS, routing, antennas, power (160.4 mW), drop (0.156%), the logic checks and the bench pass; setup, hold, clock slew and the electrical limits stay open, and crossings failed on the reset bypass of the shift mode, which is now listed and passes. A rebuild of the third pass on a new machine gave its routed block again to the picosecond (runs/route_margin.rst); a route stage that repaired setup with 0.5 ns of margin on the global routes routed worse (-0.989 ns), since the loss to extraction sits on a few long nets. The ECO stage now repairs in an extracted round (a second round stopped with a segmentation fault in its reroute, so the stage runs one), with the changed cells legalized around locked neighbours and their nets estimated again after each move (runs/eco_rounds.rst): its first round took the rebuilt routed block from -0.704 to -0.145 ns (7 endpoints, all in I0), hold to +0.034 ns with `scan_en` free, and the slew, capacitance and clock slew misses to none, by the flow's extraction. Sign-off's timing on that round's database agrees (-0.14477 ns) and finds no slew, capacitance or clock slew miss, so those pending rows are gone; it finds one hold miss of -0.018 ns in shift mode at the fast corner, from the port scan_in[3] to the first flop of its chain, which the ECO does not time. The full `signoff run` has not been made on the ECO's result. The stages after placement are not part of CI.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

@@ -2,6 +2,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR     ?= $(PROJECT_ROOT)/build/flow
 RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 FLOW_THREADS ?= 8
+# The ECO stage's time is mostly the detailed route of its changed nets, which it runs
+# with more threads; its count is pinned, as every stage's is.
+ECO_THREADS  ?= 14
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
 
@@ -82,7 +85,11 @@ clean-flow:
 # STAGES AFTER PLACEMENT
 CTS_HASH   := $(call chain_hash,$(PLACE_HASH),$(addprefix $(FLOW_SCRIPTS)/,setup.tcl stage_timing.tcl cts.tcl) $(PROJECT_ROOT)/constraints/func.sdc)
 ROUTE_HASH := $(call chain_hash,$(CTS_HASH),$(FLOW_SCRIPTS)/route.tcl)
-ECO_HASH   := $(call chain_hash,$(ROUTE_HASH),$(addprefix $(FLOW_SCRIPTS)/,eco.tcl extract.tcl))
+# Each round of the ECO has a stamp of its own, named by the scripts of a round, so that
+# a change to the stage's round count goes on from the rounds already made. The thread
+# count is part of it.
+ROUND_HASH := $(call chain_hash,$(ROUTE_HASH) threads$(ECO_THREADS),$(addprefix $(FLOW_SCRIPTS)/,eco.tcl extract.tcl))
+ECO_HASH   := $(call chain_hash,$(ROUND_HASH),$(FLOW_SCRIPTS)/eco_rounds.sh)
 FINAL_HASH := $(call chain_hash,$(ECO_HASH),$(FLOW_SCRIPTS)/finish.tcl)
 GDS_HASH   := $(call chain_hash,$(FINAL_HASH),$(PROJECT_ROOT)/flow/flow.mk)
 
@@ -117,7 +124,7 @@ route-picture: $(ROUTE_STAMP)
 # TIMING ECO ON THE ROUTED DATABASE
 $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -f $(FLOW_DIR)/stamps/5_eco.*
-	cd $(FLOW_DIR) && $(OPENROAD_RUN) -log logs/5_eco.log $(FLOW_SCRIPTS)/eco.tcl
+	ROUND_HASH=$(ROUND_HASH) ECO_THREADS=$(ECO_THREADS) bash $(FLOW_SCRIPTS)/eco_rounds.sh
 	touch $@
 
 # FILL AND FINAL VIEWS

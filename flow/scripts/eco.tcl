@@ -1,13 +1,47 @@
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/stage_timing.tcl
 
-# DATABASE
-read_db $::env(FLOW_DIR)/5_route.odb
+# SESSIONS
+# Each round of the ECO runs in an openroad session of its own (ECO_ROUND = 1, 2, ...),
+# on the database and extraction that the round before wrote; round 0 is the routed
+# block and its extraction. The session with ECO_ROUND = final writes the stage's
+# database from the last round (ECO_LAST). The rounds were first run in one session,
+# and its second round stopped with a segmentation fault in the reroute of its 180
+# changed nets after a first round of 700 (flow of 86aca73, not traced); a new session
+# a round starts the router and the incremental global route from the database alone.
+set round $::env(ECO_ROUND)
+if {$round eq "final"} {
+  set previous $::env(ECO_LAST)
+} else {
+  set previous [expr {$round - 1}]
+}
+read_db $::env(FLOW_DIR)/5_3_round$previous.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_block_wire_estimate
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# SHIFT-MODE HOLD AT THE SCAN PORTS
+# The functional constraints cut every path from scan_in and to scan_out, and hold
+# scan_en by case analysis. Shift mode times them for hold from the ports with no input
+# or output delay (against the tester's clock, in phase with clk and cfg_clk). The ECO
+# repairs and checks hold with scan_en free, and so that its hold view also holds the
+# shift mode's port paths, the port cuts are taken back for hold here, with shift
+# mode's minimum budgets, and kept for setup. On the first round of the ECO (flow of
+# 86aca73), sign-off read -0.018 ns of hold in shift mode at the fast corner from
+# scan_in[3] to the first flop of chain 3, which the functional view had not timed.
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival cfg_clk]
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0:6]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0:6]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 # No new sg13g2_buf_1. A net that the ECO changes is timed on the placement estimate
 # until it is routed and extracted, and a rerouted net extracts at up to 2.5 times that
@@ -28,17 +62,24 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # EXTRACTION
 # Extraction drops the router's patches and leaves wires that the detailed router
 # cannot read back (DRT-1010), so each state of the block is written and extracted in a
-# session of its own, and its parasitics are read back here. Nets that a repair changes
-# lose their extracted parasitics and are timed on their incremental global routes until
-# the next round.
+# session of its own, and its parasitics, kept under the round's name, are read back
+# here. Nets that a repair changes lose their extracted parasitics and are timed on the
+# placement estimate until the next round.
+proc read_round_parasitics {tag} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_DIR)/5_3_${tag}_$corner.spef
+  }
+}
+
 proc extract_block {tag} {
   set database $::env(FLOW_DIR)/5_3_$tag.odb
   write_db $database
   exec env EXTRACT_DB=$database openroad -no_init -exit \
     $::env(PROJECT_ROOT)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/parasitics_$corner.spef
+    file rename -force $::env(FLOW_DIR)/parasitics_$corner.spef $::env(FLOW_DIR)/5_3_${tag}_$corner.spef
   }
+  read_round_parasitics $tag
 }
 
 # What the rounds must reach on extracted parasitics: setup at the slow corner in
@@ -300,19 +341,44 @@ proc repair_step {args} {
 # that brought in the locked legalization). The second round of that run repaired the
 # result to +0.104 ns on the estimate, found 180 changed nets, and stopped with a
 # segmentation fault in the reroute of those nets (destroying their wires or closing the
-# incremental global route; not traced). Until that is found, the stage runs one round.
-set max_rounds 1
-set ::setup_margin 0.1
+# incremental global route; not traced). Each round now has a session of its own (see
+# SESSIONS above).
+# Rounds after the first repair setup with 0.25 ns of margin: the first round's repair
+# read +0.102 ns on the estimate and -0.145 ns once routed and extracted (flow of
+# 86aca73), a loss of 0.247 ns on the nets that it changed.
+if {$round eq "1" || $round eq "final"} {
+  set ::setup_margin 0.1
+} else {
+  set ::setup_margin 0.25
+}
 # The first trial of this round repaired hold with 0.05 ns of margin and read -0.024 ns
 # at the fast corner once routed and extracted.
 set ::hold_margin 0.08
 set ::clock_slew_limit 0.18
-set round 0
-extract_block round0
-report_stage 5_3_before_eco
-report_clock_tree 5_3_before_eco
-while {[extracted_misses] && $round < $max_rounds} {
-  incr round
+
+read_round_parasitics round$previous
+if {$round eq "1"} {
+  report_stage 5_3_before_eco
+  report_clock_tree 5_3_before_eco
+}
+set misses [extracted_misses]
+# The session's outcome, which the stage's driver reads: the round written, or the
+# round whose extraction met every target.
+set outcome ""
+if {$round eq "final"} {
+  puts "ECO: the stage ends on round $previous"
+  check_antennas -report_file $reports/5_3_eco_antennas.rpt
+  global_connect
+  write_db $::env(FLOW_DIR)/5_eco.odb
+  # REPORTS
+  # The last round's extraction is the one of the database written above.
+  report_stage 5_3_eco
+  report_clock_tree 5_3_eco
+  set outcome "final $previous"
+} elseif {!$misses} {
+  puts "ECO: round $previous met every target; no round $round"
+  set outcome "met $previous"
+} else {
   set cells_before [cell_states $block]
   set pins_before [net_pins $block]
 
@@ -333,9 +399,7 @@ while {[extracted_misses] && $round < $max_rounds} {
   # at the pin position) at the first delay cell taken out.
   estimate_parasitics -global_routing
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/parasitics_$corner.spef
-  }
+  read_round_parasitics round$previous
 
   # CLOCK SLEW
   buffer_slow_clock_pins $::clock_slew_limit $round
@@ -415,15 +479,16 @@ while {[extracted_misses] && $round < $max_rounds} {
   global_connect
   global_route -end_incremental -resistance_aware \
     -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
-  if {[dict size $changed] == 0} break
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
-    -drc_report_iter_step 5 -verbose 1
+  if {[dict size $changed] > 0} {
+    detailed_route -output_drc $reports/5_3_eco_drc_$round.rpt -output_maze $::env(FLOW_DIR)/maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  }
 
   # Diodes added after detailed routing need the router once more for their own wires.
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $::env(FLOW_DIR)/maze.log \
+    detailed_route -output_drc $reports/5_3_eco_drc_$round.rpt -output_maze $::env(FLOW_DIR)/maze.log \
       -verbose 1
     incr antenna_rounds
   }
@@ -431,14 +496,8 @@ while {[extracted_misses] && $round < $max_rounds} {
   extract_block round$round
   report_stage 5_3_round$round
   report_clock_tree 5_3_round$round
+  set outcome "round $round"
 }
-puts "ECO: $round rounds"
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
-global_connect
-
-write_db $::env(FLOW_DIR)/5_eco.odb
-
-# REPORTS
-# The last round's extraction is the one of the database written above.
-report_stage 5_3_eco
-report_clock_tree 5_3_eco
+set file [open $::env(FLOW_DIR)/5_3_eco_outcome w]
+puts $file $outcome
+close $file

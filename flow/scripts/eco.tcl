@@ -343,14 +343,12 @@ proc repair_step {args} {
 # segmentation fault in the reroute of those nets (destroying their wires or closing the
 # incremental global route; not traced). Each round now has a session of its own (see
 # SESSIONS above).
-# Rounds after the first repair setup with 0.25 ns of margin: the first round's repair
-# read +0.102 ns on the estimate and -0.145 ns once routed and extracted (flow of
-# 86aca73), a loss of 0.247 ns on the nets that it changed.
-if {$round eq "1" || $round eq "final"} {
-  set ::setup_margin 0.1
-} else {
-  set ::setup_margin 0.25
-}
+# Every round repairs setup with 0.1 ns of margin. On the rebuilt third pass (flow of
+# d1f8181) a second round with 0.25 ns, the loss that the first round had measured
+# (+0.102 ns on the estimate, -0.159 ns extracted), changed 523 nets, and their detailed
+# route stood at 2,321 violations after six iterations and was stopped. With 0.1 ns the
+# second round changed 191 nets, which routed clean, and read +0.004 ns extracted.
+set ::setup_margin 0.1
 # The first trial of this round repaired hold with 0.05 ns of margin and read -0.024 ns
 # at the fast corner once routed and extracted.
 set ::hold_margin 0.08

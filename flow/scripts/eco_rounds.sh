@@ -7,14 +7,13 @@
 # Environment: FLOW_DIR, PROJECT_ROOT, ROUND_HASH, ECO_THREADS.
 set -euo pipefail
 
-# One round. On the rebuilt third pass (flow of this stage, 14 threads) round 1 took the
-# routed block from -0.704 to -0.159 ns, its 710 changed nets routing clean in about 36
-# minutes. Round 2 repaired with 0.25 ns of setup margin to +0.248 ns on the estimate,
-# but its legalization moved cells by up to 174 um with their neighbours locked, and the
-# detailed route of its 523 changed nets stood at 2,321 violations after six
-# iterations and 63 minutes (16,577 at the first), most of them shorts on Metal2 to
-# Metal5 between x = 1,900 and 2,200 um, y = 200 to 300 um. It was stopped there.
-MAX_ROUNDS=1
+# Two rounds. On the rebuilt third pass (14 threads) round 1 took the routed block from
+# -0.704 to -0.159 ns, its 710 changed nets routing clean in about 36 minutes; round 2
+# changed 191 nets and read +0.004 ns extracted (trial of the round on 8 threads). A
+# round 2 with 0.25 ns of setup margin changed 523 nets, whose detailed route stood at
+# 2,321 violations after six iterations and 63 minutes, most of them shorts on Metal2 to
+# Metal5 between x = 1,900 and 2,200 um, y = 200 to 300 um; it was stopped there.
+MAX_ROUNDS=2
 
 cd "$FLOW_DIR"
 mkdir -p stamps logs reports

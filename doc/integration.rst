@@ -120,6 +120,8 @@ The time left inside is the period less the budget and the 225 ps setup uncertai
 - clock-to-output - L <= T - B - 0.225 ns, read at the assumed load,
 - clock-to-output - L >= 0.05 ns.
 
+On the models of the signed-off block (``make integration-check`` on the views of 3e25bd4), the least margins against these rules were, at the slow corner, +1.941 ns of setup on the AXI ports (``m_axi_bresp[1]``), +1.632 ns on the streams (``stream_out_ready``) and +23.048 ns on the ring (``ring_out_data[5]``), and at the fast corner +0.108 ns of hold on the AXI ports (``m_axi_wdata[18]``), +0.093 ns on the streams (``stream_out_data[14]``) and +0.107 ns on the ring (``ring_in_data[5]``). The models' insertion delays were 2.128 ns (``clk``) and 0.429 ns (``cfg_clk``) slow, and 1.044 ns and 0.206 ns fast.
+
 Every AXI, stream and ring output comes straight from a flip-flop. Sixty-one AXI ports have no arcs. They are the outputs that are constant for every transaction (``m_axi_*burst``, ``*cache``, ``*prot``, ``*qos``, ``*lock``, ``*size``, ``awlen``, ``wlast``, ``awid``, the three low address bits, ``arlen[7:1]`` and ``arid[1]``) and the unread input ``m_axi_bid``.
 
 Power
@@ -164,6 +166,6 @@ Known limits
 - The models have one clock-to-output value for each arc, which the chip also uses for hold, and no derates or uncertainty. The check's margins therefore read above the block's own. On models of the placed block (flow pass 3, ideal clocks, an estimate) the difference was up to 0.13 ns on the four ports compared.
 - The insertion delay in the check is the midpoint of each clock's minimum and maximum tree path in the model, unless it is given.
 
-.. |clk_latency| replace:: 2.60 ns at the slow corner, 1.67 ns at the typical and 1.12 ns at the fast corner (sign-off timing on the routed block of the third pass, 07763d7, which is not signed off)
-.. |cfg_clk_latency| replace:: 0.72 ns at the slow corner, 0.45 ns at the typical and 0.30 ns at the fast corner (sign-off timing on the routed block of the third pass, 07763d7)
-.. |current_typ| replace:: about 134 mA (160.4 mW at 1.2 V, the power check of the full run on the block of the third pass, f51dca9, which is not signed off)
+.. |clk_latency| replace:: 2.61 ns at the slow corner, 1.67 ns at the typical and 1.13 ns at the fast corner (mean at the 8,464 clk sinks, sign-off timing of the full run on the signed-off block, 3e25bd4)
+.. |cfg_clk_latency| replace:: 0.72 ns at the slow corner, 0.45 ns at the typical and 0.30 ns at the fast corner (mean at the 169 cfg_clk sinks, same run)
+.. |current_typ| replace:: about 134 mA (160.5 mW at 1.2 V, the power check of the full run on the signed-off block, 3e25bd4)

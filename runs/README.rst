@@ -259,6 +259,30 @@ standard cell area without the eight macros (700,783 um2).
      - 0
      - 0
      - 1,560,097
+   * - `eco_rounds <eco_rounds.rst>`_ (d1f8181)
+     - ECO round 1 in a session of its own, with shift-mode hold at the scan ports
+     - -0.159
+     - -0.67
+     - +0.020
+     - 0
+     - 0
+     - 1,560,179
+   * - `eco_rounds <eco_rounds.rst>`_ (3e25bd4)
+     - ECO round 2 at 0.1 ns of setup margin; the stage's result, routed and extracted by the flow
+     - +0.004
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 1,561,041
+   * - `signoff_closure <signoff_closure.rst>`_
+     - full sign-off run on the GDS of the ECO's two rounds (3e25bd4), with --record
+     - +0.004
+     - 0.00
+     - +0.071
+     -
+     - 0
+     - 1,561,041
 
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.

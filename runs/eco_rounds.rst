@@ -128,4 +128,108 @@ on to fill and GDS. That one-round stage has not itself been run to its end; its
 is the one above, and the steps after the round (antenna check, supply connection,
 database and reports) were run on the database of round 1 in a session of their own,
 which wrote ``5_eco.odb`` and read -0.145 ns and +0.034 ns as above.
-The segmentation fault of the second round is a listed miss of the flow.
+The segmentation fault of the second round is a listed miss of the flow. It has not been seen
+since each round has a session of its own (below); its cause was not traced.
+
+Rounds in sessions of their own, with shift-mode hold (flow of d1f8181)
+------------------------------------------------------------------------
+
+Two changes to the stage, run as ``make gds`` on the rebuilt third pass with the ECO on
+14 threads:
+
+- Each round is an openroad session of its own (``flow/scripts/eco_rounds.sh`` drives
+  them), on the database and extraction that the round before wrote, with a stamp of its
+  own, and a last session writes ``5_eco.odb`` from the last round. A round session that
+  stops leaves the last whole round as the stage's result, with a line in the stage's
+  summary (report ``5_3_eco_rounds.txt``); a first round that stops fails the stage.
+- The ECO's hold view holds the shift mode's scan port paths. The functional
+  constraints cut every path from ``scan_in`` and to ``scan_out``; the ECO session takes
+  those cuts back for hold, keeps them for setup, and gives the ports the shift mode's
+  minimum budgets (0 ns from the mean clock arrival), with ``scan_en`` as well. On round
+  1's database of the run before (flow of 86aca73), this view read -0.026 ns at the fast
+  corner from ``scan_in[3]`` to ``u_fetch.u_icache.data_q[2][9]`` (SCD), the path that
+  sign-off had read at -0.018 ns, where the functional view had read +0.034 ns.
+
+Round 1 repaired the routed block (-0.704 ns, hold -0.158 ns, 10 slew and capacitance
+misses, 2 clock pins over 0.18 ns) with 2 clock slew buffers, 1 delay cell taken off, 33
+buffers for slew and capacitance, 8 buffers, 86 sized cells and 20 pin swaps for setup,
+and 51 hold buffers; it read +0.102 ns on the estimate. 710 nets changed; their detailed
+route went from 7,895 violations to none in 36 minutes, and 3 diodes took one antenna
+round. Extracted (flow report ``5_3_round1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - after round 1 (``5_3_round1``, the stage's result)
+   * - setup, slow corner
+     - -0.159 ns, TNS -0.67 ns, 9 endpoints
+   * - hold, functional mode
+     - +0.224 ns slow, +0.020 ns fast
+   * - hold with ``scan_en`` free and the shift mode's scan port budgets, both corners
+     - +0.020 ns
+   * - slew and capacitance misses (scan controls free)
+     - 0
+   * - clock pins over 0.18 ns of slew, slow corner
+     - 0
+   * - clk latency at the registers
+     - mean 2.740 ns, spread 0.504 ns
+
+The failing endpoints are I0's as before: ``late_a_high[3]`` to ``e2_result[5]``
+(-0.159 ns), ``e2_redirect_addr[18]`` (-0.127 ns) and ``e2_result[28]`` (-0.083 ns), and
+I1's ``e2_result[2]`` to I0's ``e2_loop_set`` (-0.087 ns).
+
+Round 2 with 0.25 ns of setup margin, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run went on into a second round, in a session of its own, with 0.25 ns of setup
+margin (the loss that round 1 measured: +0.102 ns on the estimate, -0.159 ns
+extracted). It inserted 26 buffers, sized 168 cells up and swapped 38 pins for setup and
+added 6 hold buffers, and read +0.248 ns on the estimate. Its legalization, with every
+unchanged cell locked, moved 161 cells by 3,897 um in all after the first pass and cells
+by up to 174 um in each pass. 523 nets changed. The detailed route of those nets stood
+at 16,577, 4,367, 3,928, 2,666, 2,475 and 2,321 violations after its first six
+iterations (63 minutes), most of them shorts and spacing on Metal2 to Metal5 between x =
+1,900 and 2,200 um and y = 200 to 300 um, and was stopped there as not converging. The
+session had not crashed when it was stopped; the segmentation fault of a second round
+run in the same session as the first was not seen again. Why the locked legalization
+moves cells so far, and why the changed nets crowd that window, were not traced.
+
+Round 2 with 0.1 ns of setup margin (flow of 3e25bd4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same round with the first round's 0.1 ns of margin was first run as a trial on 8
+threads on round 1's database, then by the flow (``make gds``, 14 threads) with the
+stage set to two rounds at that margin; both gave the same figures. It inserted 2
+buffers for slew and capacitance, 8 buffers, 29 sized cells and 20 pin swaps for setup,
+took 3 rebuffer cells out and added 6 hold buffers, and read +0.102 ns on the estimate.
+Legalization moved 64 cells by 1,234 um in all after the first pass (173 um at most) and
+none after the others. 191 nets changed; their detailed route went from 2,463
+violations to none in four iterations, and 2 diodes took one antenna round, in about 28
+minutes for the whole round. Extracted (flow report ``5_3_round2``, the stage's result):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - after round 2 (``5_3_round2``)
+   * - setup, slow corner
+     - +0.004 ns, no failing endpoint
+   * - hold, functional mode
+     - +0.270 ns slow, +0.071 ns fast
+   * - slew and capacitance misses (flow's extraction)
+     - 0
+   * - clk latency at the registers
+     - mean 2.741 ns, spread 0.512 ns
+   * - cell area with the macros
+     - 2,261,824 um2
+
+The worst setup path is the same operand path, now met by 4 ps:
+``late_a_high[3]`` to ``e2_redirect_addr[18]`` (+0.004 ns), then I1's ``e2_result[8]`` to
+``e2_loop_set`` (+0.024 ns). The margin is thin: the flow's extraction and sign-off's
+timing agreed to 14 ps or better on the rounds before (-0.145 against -0.14477 ns, and
+-0.159 against -0.15859 ns on round 1 of this run, whose full sign-off run was stopped in
+DRC once round 2 had met). That sign-off run also read one capacitance miss the flow's
+extraction did not: ``place47609/X`` (``sg13g2_buf_1``) at 300.9 fF against 300 fF,
+which round 2's electrical repair, with its 20% margin, took down to 0.15 pF (read on
+the trial's database).

@@ -10,31 +10,33 @@ The specification is in doc/plan.rst, the ports and ring registers in doc/interf
 
 ## Status
 
-The block is **not signed off**. The last full `signoff run` was made on the routed block and GDS of 5b5d196 (runs/signoff_first.rst). Two passes from synthesis followed. The closure pass (runs/route_closure.rst) routed at -0.660 ns by sign-off's timing (runs/signoff_route.rst), and no form of its timing ECO improved that (runs/eco_closure.rst). The study of its global routes against extraction (runs/route_estimate.rst) found the long nets 1.3 to 1.5 times heavier than estimated, with detours from incremental rerouting of up to 3.7 times the pins' span, and a worst slack on fresh global routes that resistance-aware layer assignment moved from -1.185 to -0.525 ns. The third pass (runs/route_resistance.rst, 07763d7) carries those findings: the routed block reads setup -0.704 ns at 101 endpoints (TNS -21.1 ns, from -35.5 ns), hold -0.158 ns at the D-cache tag macro's sweep address, 9 slew and 1 capacitance misses, and 230.7 ps of clock slew at the typical corner on 2 pins, by sign-off's timing. Its first ECO round met hold and the electrical limits but took setup to -1.304 ns once the changed nets were routed again. The project's own checks all pass on the routed block, core skew at 0.407 ns. The full `signoff run` on this pass's GDS, with the ECO stage passing the routed block on unchanged (runs/signoff_resistance.rst), ended SIGNOFF FAIL: DRC, LVS, routing, antennas, power (160.4 mW), drop (0.156%), the logic checks and the bench pass; setup, hold, clock slew and the electrical limits stay open, and crossings failed on the reset bypass of the shift mode, which is now listed and passes. A rebuild of the third pass on a new machine gave its routed block again to the picosecond (runs/route_margin.rst); a route stage that repaired setup with 0.5 ns of margin on the global routes routed worse (-0.989 ns), since the loss to extraction sits on a few long nets. The ECO stage now repairs in an extracted round (a second round stopped with a segmentation fault in its reroute, so the stage runs one), with the changed cells legalized around locked neighbours and their nets estimated again after each move (runs/eco_rounds.rst): its first round took the rebuilt routed block from -0.704 to -0.145 ns (7 endpoints, all in I0), hold to +0.034 ns with `scan_en` free, and the slew, capacitance and clock slew misses to none, by the flow's extraction. Sign-off's timing on that round's database agrees (-0.14477 ns) and finds no slew, capacitance or clock slew miss, so those pending rows are gone; it finds one hold miss of -0.018 ns in shift mode at the fast corner, from the port scan_in[3] to the first flop of its chain, which the ECO does not time. The full `signoff run` has not been made on the ECO's result. The stages after placement are not part of CI.
+The block is **signed off** at 133 MHz, slow and fast, in both modes: the full `signoff run signoff/vdsp.toml` on the routed block and GDS that `make gds` builds at 3e25bd4 ended SIGNOFF PASS, with signoff/pending empty (runs/signoff_closure.rst). Setup reads +0.0040 ns at the slow corner and hold +0.0712 ns at the fast corner, in both modes, by sign-off's timing. The project's own checks (stage balance, fanout, clone list, core skew, utilization, scan shift, four-state reset) pass on the same database.
+
+Three passes from synthesis routed at -0.736, -0.660 and -0.704 ns by sign-off's timing (runs/signoff_first.rst, runs/signoff_route.rst, runs/signoff_resistance.rst); the third carries the layer and estimate findings of runs/route_estimate.rst. A route stage with 0.5 ns of setup margin on the global routes routed worse (-0.989 ns, runs/route_margin.rst), since the loss to extraction sits on a few long nets. The ECO stage closes the rest on the routed block, in extracted rounds, each in an openroad session of its own (runs/eco_rounds.rst): it repairs on the extraction of the round before, legalizes new and resized cells around locked neighbours, estimates again the nets of every changed cell, routes only the changed nets and extracts again. Its hold view holds the shift mode's scan port budgets as well as the functional paths with `scan_en` free. Round 1 took the routed block from -0.704 to -0.159 ns, with hold, slew, capacitance and clock slew met; round 2 changed 191 nets and met setup by 4 ps. The margin is thin: the closing path is I0's operand `late_a_high[3]` to its branch redirect address, launched on a clock gate's branch and captured on the register tree. The stages after placement are not part of CI.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | -0.704 ns, 101 of 18,920 endpoints, TNS -21.1 ns (sign-off timing on the routed block) | route_resistance, 07763d7 |
-| hold, both modes and corners | met | -0.158 ns slow, -0.131 ns typical, -0.120 ns fast, at the D-cache tag macro's sweep address (2, 9 and 29 endpoints) | route_resistance, 07763d7 |
+| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | +0.0040 ns, no failing endpoint of 18,920 (sign-off timing, full run) | signoff_closure, 3e25bd4 |
+| hold, both modes and corners | met | +0.0712 ns fast, +0.157 ns typical, +0.270 ns slow, alike in functional and shift mode | signoff_closure, 3e25bd4 |
 | sustained throughput | 4000 MACs per 1000 cycles | 4000; an 8-tap image row filter reaches 3,047 with no stall | sign-off bench, 8873bfa; throughput, 8873bfa |
 | latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, 5b5d196 |
-| media stage balance | spread <= 1.128 ns | 0.608 ns (E1 6.30, E2 6.37, E3 5.76 ns, extracted) | stage_balance script on the routed block, 07763d7 |
+| media stage balance | spread <= 1.128 ns | 0.396 ns (E1 6.13, E2 6.15, E3 5.75 ns, extracted) | stage_balance script on the signed-off block, 3e25bd4 |
 | starting utilization | 52% | 52.0% (1,828,805 um2 of cells and macros) | floorplan stage, 07763d7 |
 | outline | die 3.5:1, die area <= 3,625,000 um2 | die 3,560.64 x 1,016.82 um (3.50:1, 3,620,530 um2), core 3,540.48 x 994.14 um | check-floorplan, 0a63dec |
 | pins | fixed positions, by interface and edge | 446 ports placed from the pin table, all on their edges, gaps and layers | check-floorplan, 0a63dec |
-| cells | about 34,000 planned, 68,000 locked ceiling (1.5 times allowed after synthesis) | 69,955 logic cells without buffers and ties (153,492 after synthesis, 103,345 placed and routed); sign-off size check passes | signoff_resistance, f51dca9 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff_resistance, f51dca9 |
-| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff_resistance, f51dca9 |
-| core-domain skew | <= 0.6 ns | 0.407 ns over 8,480 sinks by the core skew script | core_skew script on the routed block, 07763d7 |
-| clock slew, typical corner | <= 150 ps | 230.7 ps at 2 of 8,633 clock pins, on one register tree net of 1,252 um | route_resistance, 07763d7 |
-| fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script on the routed block, 07763d7 |
-| static IR drop | <= 3% per rail | 0.156% (1.87 mV), fed at the block pins (estimate for the block alone) | signoff_resistance, f51dca9 |
-| power | | 160.4 mW on the workload at the typical corner (clock 58.8 mW, macros 42.7 mW) | signoff_resistance, f51dca9 |
-| routing, antennas, LVS | clean | clean | signoff_resistance, f51dca9 |
-| DRC | clean | clean (density not checked by sign-off) | signoff_resistance, f51dca9 |
-| register cloning | issue valids, miss stall, bypass selects and multiplier operands copied by load group | 151 registers in 59 sets; issue valids, miss stall and bypass selects copied where their loads spread over 150 um; each multiplier operand flop drives one gate, the late operand select, and needs no copy; worst slack of a copy's stage -0.168 ns | clone_list script on the routed block, 07763d7 |
-| scan | eight chains, shift through every chain | 8 chains of 169 to 1,210 flops, shift simulation passes | scan_shift script on the routed block, 07763d7 |
-| four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 07763d7 |
+| cells | about 34,000 planned; locked at 68,000, with 1.5 times that allowed after synthesis | 69,955 logic cells synthesized, buffers and ties aside (153,492 with them); 103,623 placed and routed; sign-off size check passes | signoff_closure, 3e25bd4 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff_closure, 3e25bd4 |
+| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff_closure, 3e25bd4 |
+| core-domain skew | <= 0.6 ns | 0.484 ns over 8,480 sinks by the core skew script | core_skew script on the signed-off block, 3e25bd4 |
+| clock slew, typical corner | <= 150 ps | 103.6 ps worst of 8,633 clock pins | signoff_closure, 3e25bd4 |
+| fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script on the signed-off block, 3e25bd4 |
+| static IR drop | <= 3% per rail | 0.16% on VDD (1.87 mV), 0.13% on VSS, fed at the block pins (estimate for the block alone) | signoff_closure, 3e25bd4 |
+| power | | 160.5 mW on the workload at the typical corner (clock 58.8 mW, macros 42.7 mW) | signoff_closure, 3e25bd4 |
+| routing, antennas, LVS | clean | clean | signoff_closure, 3e25bd4 |
+| DRC | clean | clean (density not checked by sign-off) | signoff_closure, 3e25bd4 |
+| register cloning | issue valids, miss stall, bypass selects and multiplier operands copied by load group | 151 registers in 59 sets; issue valids, miss stall and bypass selects copied where their loads spread over 150 um; each multiplier operand flop drives one gate, the late operand select, and needs no copy; worst slack of a copy's stage +0.380 ns | clone_list script on the signed-off block, 3e25bd4 |
+| scan | eight chains, shift through every chain | 8 chains of 169 to 1,210 flops, shift simulation passes | scan_shift script on the signed-off block, 3e25bd4 |
+| four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 3e25bd4 |
 
 Open items stand in signoff/pending, with the figure of each miss.
 
@@ -70,7 +72,7 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 
 ## Use
 
-The test command is `make check`. It runs the model tests, checks that the generated cases and the pin table match their generators, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage`, the filter throughput run, the integration check and parent trial on their faulty inputs, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database, and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement take about three and a half hours on 8 threads, most of it detailed routing, and are not part of it.
+The test command is `make check`. It runs the model tests, checks that the generated cases and the pin table match their generators, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage`, the filter throughput run, the integration check and parent trial on their faulty inputs, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database, and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement take about four hours (three and a half to the routed block on 8 threads, an hour for the ECO on 14), most of it detailed routing, and are not part of it.
 
 | command | what it does |
 |---|---|
@@ -78,7 +80,7 @@ The test command is `make check`. It runs the model tests, checks that the gener
 | `make lint` | Verilator lint of the RTL |
 | `make bench`, `make coverage` | the testbench and its coverage under signoff |
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, each rerun only when its inputs change |
-| `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, the ECO stage (repair in extracted rounds), fill and GDS |
+| `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, the ECO stage (two repair rounds on the extracted block, each in a session of its own), fill and GDS |
 | `make check-floorplan`, `make early-ci` | floorplan, pin table and scan check, early sign-off |
 | `make check-pins` | the pin table (flow/pins.csv) and its document against flow/pins_table.py |
 | `make throughput` | the 8-tap filter over image rows on the RTL, against the model (runs/throughput.rst) |
@@ -91,4 +93,4 @@ The test command is `make check`. It runs the model tests, checks that the gener
 | `make signoff` | everything to GDS and the hand-off views, then the full `signoff run` and the own checks |
 | `make check` | the landing checks |
 
-Each stage saves its database in build/flow and is redone when the content of its inputs changes. The thread count is pinned at 8 (`FLOW_THREADS`), since placement at another count gives another result.
+Each stage saves its database in build/flow and is redone when the content of its inputs changes. The thread count is pinned at 8 (`FLOW_THREADS`), since placement at another count gives another result, and at 14 for the ECO stage (`ECO_THREADS`), whose rounds are mostly detailed routing; each ECO round has a stamp of its own, named with that count.

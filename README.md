@@ -38,7 +38,7 @@ Three passes from synthesis routed at -0.736, -0.660 and -0.704 ns by sign-off's
 | scan | eight chains, shift through every chain | 8 chains of 169 to 1,210 flops, shift simulation passes | scan_shift script on the signed-off block, 3e25bd4 |
 | four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 3e25bd4 |
 
-Open items stand in signoff/pending, with the figure of each miss.
+signoff/pending is empty. Known weaknesses, none of them a sign-off miss (runs/eco_rounds.rst): the setup margin of the closing path is 4 ps; the ECO's locked legalization moves some cells by up to 174 um, which was not traced; a second ECO round with 0.25 ns of setup margin did not converge in detailed routing; and a second round run in the same openroad session as the first stopped with a segmentation fault, whose cause was not traced (each round now has a session of its own). Release 1.0 (the `--release` run on a clean checkout's build, release notes and tag) is not made yet.
 
 ## RTL freeze
 

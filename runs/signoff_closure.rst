@@ -15,7 +15,10 @@ Runs
   release mode the DRC leaves out the kit's extra rules (a note of the run: over 10,000
   cells); the rest of the deck ran, 590 rules, with no marker. 13.5 minutes.
 - ``signoff run signoff/vdsp.toml --record -j 8``, the full run that rewrote
-  runs/signoff.csv: RESULT_LINE
+  runs/signoff.csv: **SIGNOFF PASS** (30 passed; not applicable: frozen, levels,
+  faults, and record, whose 16 figures it wrote), in 57 minutes on 8 cores. DRC, with
+  the kit's extra rules, ended last (3,426 s from the start) with no marker; density
+  was not checked. Its figures equal the release-bar run's.
 - A full run on the same block with the command's default core count had passed every
   check up to LVS, with the same timing figures, when it was stopped after 51 minutes in
   the kit's extra DRC rules, which ran on one core each; the run above replaced it.

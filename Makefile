@@ -8,7 +8,7 @@ PYTHON := python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: all model test-model check-cases check-pins final-picture lint bench bench-ci coverage check signoff views clean
+.PHONY: all model test-model check-cases check-pins final-picture lint bench bench-ci coverage check signoff views release digest clean
 
 all: place
 
@@ -77,9 +77,32 @@ views: handoff
 # FULL SIGN-OFF
 # The command judges the routed block and the views built from it; the project's own
 # checks follow it.
+SIGNOFF_JOBS ?= 8
+
 signoff: gds handoff
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) -k own-checks
+
+# RELEASE
+# The release bars on the routed block and its views (an open item fails them), the own
+# checks, their tables in the hand-off folder, and the build digest. The release bars
+# leave out the kit's extra DRC rules, which the full run above applies.
+release: gds handoff
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
+	$(MAKE) -k own-checks
+	$(MAKE) handoff-tables digest
+
+# BUILD DIGEST
+# SHA-256 of each stage's database and of each hand-off view, with the write dates of GDS
+# and SPEF masked (scripts/build_digest.py), into build/digest.txt: two builds are the
+# same when their digests are (diff).
+DIGEST_FLOW := 1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb \
+               5_eco.odb 6_final.odb 6_final.def 6_final.v 6_final.gds
+
+digest:
+	cd $(BUILD) && $(PYTHON) $(CURDIR)/scripts/build_digest.py $(addprefix flow/,$(DIGEST_FLOW)) \
+	  $(patsubst $(BUILD)/%,%,$(sort $(wildcard $(BUILD)/flow/5_3_round*.odb))) $(addprefix handoff/,$(HANDOFF_VIEWS)) > digest.tmp
+	mv $(BUILD)/digest.tmp $(BUILD)/digest.txt
 
 # LANDING CHECKS
 check:

@@ -90,7 +90,9 @@ The test command is `make check`. It runs the model tests, checks that the gener
 | `make integration-check`, `make parent-trial` | the views read as the chip would, and the block between stand-in neighbours |
 | `make integration-check-bad`, `make parent-trial-bad` | both checks on faulty views, passing only if the checks fail |
 | `make own-checks` | the project's own checks on build/flow/6_final.odb (stage balance, fanout, clone list, skew, utilization, scan shift, four-state reset) |
-| `make signoff` | everything to GDS and the hand-off views, then the full `signoff run` and the own checks |
+| `make signoff` | everything to GDS and the hand-off views, then the full `signoff run` (8 cores, `SIGNOFF_JOBS`) and the own checks |
+| `make release` | everything to GDS and the hand-off views, then `signoff run --release`, the own checks, their tables in the hand-off folder and the build digest |
+| `make digest` | SHA-256 of each stage's database and each hand-off view into build/digest.txt, with the write dates of GDS and SPEF masked, to compare two builds |
 | `make check` | the landing checks |
 
 Each stage saves its database in build/flow and is redone when the content of its inputs changes. The thread count is pinned at 8 (`FLOW_THREADS`), since placement at another count gives another result, and at 14 for the ECO stage (`ECO_THREADS`), whose rounds are mostly detailed routing; each ECO round has a stamp of its own, named with that count.

@@ -85,12 +85,13 @@ signoff: gds handoff
 
 # RELEASE
 # The release bars on the routed block and its views (an open item fails them), the own
-# checks, their tables in the hand-off folder, and the build digest. The release bars
-# leave out the kit's extra DRC rules, which the full run above applies.
+# checks and their tables in the hand-off folder, the views read as the chip reads them,
+# and the build digest. The release bars leave out the kit's extra DRC rules, which the
+# full run above applies.
 release: gds handoff
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 	$(MAKE) -k own-checks
-	$(MAKE) handoff-tables digest
+	$(MAKE) handoff-tables integration-check parent-trial digest
 
 # BUILD DIGEST
 # SHA-256 of each stage's database and of each hand-off view, with the write dates of GDS

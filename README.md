@@ -91,7 +91,7 @@ The test command is `make check`. It runs the model tests, checks that the gener
 | `make integration-check-bad`, `make parent-trial-bad` | both checks on faulty views, passing only if the checks fail |
 | `make own-checks` | the project's own checks on build/flow/6_final.odb (stage balance, fanout, clone list, skew, utilization, scan shift, four-state reset) |
 | `make signoff` | everything to GDS and the hand-off views, then the full `signoff run` (8 cores, `SIGNOFF_JOBS`) and the own checks |
-| `make release` | everything to GDS and the hand-off views, then `signoff run --release`, the own checks, their tables in the hand-off folder and the build digest |
+| `make release` | everything to GDS and the hand-off views, then `signoff run --release`, the own checks, their tables in the hand-off folder, the integration check, the parent trial and the build digest |
 | `make digest` | SHA-256 of each stage's database and each hand-off view into build/digest.txt, with the write dates of GDS and SPEF masked, to compare two builds |
 | `make check` | the landing checks |
 

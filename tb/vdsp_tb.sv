@@ -1612,6 +1612,22 @@ module vdsp_tb;
         finish_case(case_names[i]);
       end
 
+    // Ring reset with the core halted by HALT
+    // The halt status returns only after its toggle has crossed the ring's synchronizer,
+    // which stays in reset through edge R+2, so the frame at edge R+3 still reads the
+    // reset value and a later frame the halt that the core kept.
+    expect_status_halt("HALT before a ring reset", CAUSE_HALT_OP, expect_halt_addr);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (RING_RESET_EDGES) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (FIRST_FRAME_EDGES) @(negedge cfg_clk);
+    ring_read(REG_STATUS, status);
+    if ({status[31:10], status[7:0]} !== {22'h1, 8'h00})
+      miss($sformatf("STATUS %h in the frame from edge R+3 of a ring reset with the core halted, expected 00000400 apart from the flags",
+                     status));
+    expect_status_halt("HALT kept through a ring reset", CAUSE_HALT_OP, expect_halt_addr);
+
     // Ring reset while a snapshot request crosses to the core
     snapshot(earlier);
     fork

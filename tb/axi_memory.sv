@@ -62,6 +62,8 @@ module axi_memory (
   logic copy_back = 1'b0;
   logic error_region_on = 1'b1;  // 0 turns 0x0000_F000 to 0x0000_FFFF and its aliases into plain memory
   logic mode_change = 1'b0;      // writes of both cache modes may be in flight
+  logic        hold_on = 1'b0;   // an instruction refill of hold_line waits while this is set
+  logic [31:0] hold_line = 32'h0;
 
   logic [63:0] words [0:WORDS-1];
   int          miss_count = 0;
@@ -155,6 +157,10 @@ module axi_memory (
       default:
         return 1'b0;
     endcase
+  endfunction
+
+  function automatic logic held(input int i);
+    return hold_on && read_id[i] == 2'd0 && read_addr[i][31:4] == hold_line[31:4];
   endfunction
 
   task automatic clear_state();
@@ -290,7 +296,7 @@ module axi_memory (
         choice = -1;
         if (chance(response_percent))
           for (int i = 0; i < read_count; i++)
-            if (read_due[i] <= cycle && (choice < 0 || (reorder && chance(50))))
+            if (read_due[i] <= cycle && !held(i) && (choice < 0 || (reorder && chance(50))))
               choice = i;
         presented = choice;
         if (choice >= 0) begin

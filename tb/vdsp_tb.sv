@@ -1691,6 +1691,13 @@ module vdsp_tb;
       miss($sformatf("BUNDLES %0d after a core reset and one HALT bundle, expected 1", later[1]));
   endtask
 
+  // INSTRUCTION REFILL ADDRESSES
+  logic [31:0] refill_lines [$];
+
+  always @(posedge clk)
+    if (rst_n && m_axi_arvalid && m_axi_arready && m_axi_arid == 2'd0)
+      refill_lines.push_back(m_axi_araddr);
+
   // RING REGISTERS
   task automatic run_ring();
     logic [31:0] value;
@@ -1968,5 +1975,48 @@ module vdsp_tb;
     if (status[9:8] !== 2'b11)
       miss($sformatf("flags: STATUS %h, expected the NX and write error flags set", status));
 
+    // HALT with the next line still on its way
+    // Nothing moves from A into D while the core is halted, so past the HALT the front
+    // end keeps at most the eight operations of its buffer, the two lines after the
+    // HALT's own, and sends no refill for a third. The refill of the first line is held
+    // until the halt shows, so that D is empty when the core stops.
+    enter_core_reset();
+    clear_memory();
+    asm_pc = 0;
+    for (int i = 0; i < 3; i++)
+      emit(LAST | i_op(NOP, 0, 0, 0));
+    first_halt = asm_pc;
+    emit(LAST | i_op(HALT, 0, 0, 0));
+    emit(i_op(ADDI, 5, 0, 5));
+    emit(i_op(ADDI, 6, 0, 6));
+    emit(m_op(SUBH, 14, 14, 14));
+    emit(LAST | m_op(SUBH, 15, 15, 15));
+    emit_marker(32'h5A);
+    emit(LAST | i_op(NOP, 0, 0, 0));
+    halt_addr = asm_pc;
+    emit(LAST | i_op(HALT, 0, 0, 0));
+    u_sink.clear();
+    u_sink.expected[0] = 64'h0000_005A_0000_005A;
+    u_sink.expected_count = 1;
+    u_memory.hold_line = first_halt + 32'h4;
+    u_memory.hold_on = 1'b1;
+    configure_core(1'b0, 32'h0);
+    leave_core_reset();
+    wait_for_halt("HALT before a held refill", HALT_LIMIT, status);
+    expect_status_halt("HALT before a held refill", CAUSE_HALT_OP, first_halt);
+    refill_lines.delete();
+    u_memory.hold_on = 1'b0;
+    settle_cycles(100);
+    settle(0);
+    foreach (refill_lines[i])
+      if (refill_lines[i][31:4] > first_halt[31:4] + 28'd2)
+        miss($sformatf("HALT before a held refill: line %h refilled while halted, expected none past %h",
+                       refill_lines[i], {first_halt[31:4] + 28'd2, 4'h0}));
+    ring_write(REG_CTRL, 32'h0000_0004);
+    wait_for_halt("resume after a held refill", HALT_LIMIT, status);
+    settle(1);
+    expect_status_halt("resume after a held refill", CAUSE_HALT_OP, halt_addr);
+    if (u_sink.count != 1)
+      miss($sformatf("resume after a held refill: %0d stream words, expected 1", u_sink.count));
   endtask
 endmodule

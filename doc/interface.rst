@@ -481,7 +481,7 @@ The ring is a byte-wide loop through the chip's blocks. A frame is six bytes wit
    * - 2 to 5
      - data, bits 7:0 in byte 2 up to bits 31:24 in byte 5
 
-Every byte, with its valid, is forwarded: a byte sampled on ``ring_in`` at edge k is on ``ring_out`` at edge k+2. Frames for other node IDs pass unchanged. A read frame for 8'h5D is answered by replacing its four data bytes with the register's value, taken at the edge that samples byte 1. A write frame for 8'h5D passes unchanged, and the register takes its data at the edge that samples byte 5. Writes to read-only registers are ignored.
+Every byte, with its valid, is forwarded: a byte sampled on ``ring_in`` at edge k is on ``ring_out`` at edge k+2. Frames for other node IDs pass unchanged. A read frame for 8'h5D is answered by replacing its four data bytes with the register's value, taken one edge after ``ring_in`` is sampled for byte 1 (edge k+1 for byte 1 sampled at edge k). A write frame for 8'h5D passes unchanged, and the register takes its data one edge after ``ring_in`` is sampled for byte 5. Writes to read-only registers are ignored.
 
 Registers
 ~~~~~~~~~

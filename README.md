@@ -38,7 +38,9 @@ Three passes from synthesis routed at -0.736, -0.660 and -0.704 ns by sign-off's
 | scan | eight chains, shift through every chain | 8 chains of 169 to 1,210 flops, shift simulation passes | scan_shift script on the signed-off block, 3e25bd4 |
 | four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 3e25bd4 |
 
-signoff/pending is empty. Known weaknesses, none of them a sign-off miss (runs/eco_rounds.rst): the setup margin of the closing path is 4 ps; the ECO's locked legalization moves some cells by up to 174 um, which was not traced; a second ECO round with 0.25 ns of setup margin did not converge in detailed routing; and a second round run in the same openroad session as the first stopped with a segmentation fault, whose cause was not traced (each round now has a session of its own). Release 1.0 (the `--release` run on a clean checkout's build, release notes and tag) is not made yet.
+signoff/pending is empty. Known weaknesses, none of them a sign-off miss (runs/eco_rounds.rst): the setup margin of the closing path is 4 ps; the ECO's locked legalization moves some cells by up to 174 um, which was not traced; a second ECO round with 0.25 ns of setup margin did not converge in detailed routing; and a second round run in the same openroad session as the first stopped with a segmentation fault, whose cause was not traced (each round now has a session of its own).
+
+One drawn mutant survives the testbench, as a listed miss: I1's `e3_media_wen` without its reset (rtl/vdsp_ipipe.sv). The flop clears at the first clock edge inside the core reset, since its inputs are already reset, and nothing reads it before that edge but the W stage's clock gate and the media bypass, whose loads are reset or unread until they load again. A probe outside the bench compared every output in every cycle for core resets at 24 phases, with MTM and MLW in flight in I1, and found the design and the mutant alike. The mutant shows only for a reset pulse shorter than one clock period with `scan_mode` high, which the interface rules out, and then only as the content of a media register, which the specification leaves undefined after a core reset. Two other behaviours were seen by the testbench and left as they are: the front end goes on refilling the I-cache after a halt, up to the two lines after the halted bundle, so IMISSES can rise while the core is halted; and the media registers are cleared by the core reset, where the specification leaves them undefined. Release 1.0 (the `--release` run on a clean checkout's build, release notes and tag) is not made yet.
 
 ## RTL freeze
 

@@ -56,6 +56,37 @@ foreach {pin type} {VDD primary_power VSS primary_ground} {
   }
   set model [string map [list $plain $supply] $model]
 }
+# ARC ORDER
+# write_timing_model lists the arcs of a pin in an order that changes from run to run
+# (cfg_rst_n's two setup arcs, for one). Each pin's arcs are sorted, so that every build
+# writes the same model.
+set ordered {}
+set arcs {}
+set arc {}
+foreach line [split $model \n] {
+  if {$arc ne {}} {
+    lappend arc $line
+    if {$line eq "      \}"} {
+      lappend arcs [join $arc \n]
+      set arc {}
+    }
+    continue
+  }
+  if {$line eq "      timing() \{"} {
+    set arc [list $line]
+    continue
+  }
+  if {$arcs ne {}} {
+    lappend ordered {*}[lsort $arcs]
+    set arcs {}
+  }
+  lappend ordered $line
+}
+if {$arc ne {} || $arcs ne {}} {
+  error "the model of corner $corner ends inside a timing group"
+}
+set model [join $ordered \n]
+
 set file [open $views/vdsp_$corner.lib.tmp w]
 puts -nonewline $file $model
 close $file

@@ -283,6 +283,14 @@ standard cell area without the eight macros (700,783 um2).
      -
      - 0
      - 1,561,041
+   * - `release <release.rst>`_
+     - clean rebuild to GDS, hand-off views and the --release run (c6208d0)
+     - +0.004
+     - 0.00
+     - +0.071
+     -
+     - 0
+     - 1,561,041
 
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.

@@ -6,11 +6,11 @@ VDSP is the four-issue VLIW media DSP of the machine-vision camera SoC. Each cyc
 
 ![Routed clock tree: the trunk in yellow, local trees in green](runs/route_clock_tree.png)
 
-The specification is in doc/plan.rst, the ports and ring registers in doc/interface.rst, and the design review in doc/design_review.rst. Runs and their records are in runs/.
+The specification is in doc/plan.rst, the ports and ring registers in doc/interface.rst, the design review in doc/design_review.rst, the integration notes in doc/integration.rst and the release notes in doc/release.rst. Runs and their records are in runs/.
 
 ## Status
 
-The block is **signed off** at 133 MHz, slow and fast, in both modes: the full `signoff run signoff/vdsp.toml` on the routed block and GDS that `make gds` builds at 3e25bd4 ended SIGNOFF PASS, with signoff/pending empty (runs/signoff_closure.rst). Setup reads +0.0040 ns at the slow corner and hold +0.0712 ns at the fast corner, in both modes, by sign-off's timing. The project's own checks (stage balance, fanout, clone list, core skew, utilization, scan shift, four-state reset) pass on the same database.
+The block is **signed off** at 133 MHz, slow and fast, in both modes, and **released as 1.0** (tag `v1.0`, release notes in doc/release.rst). The full `signoff run signoff/vdsp.toml` on the routed block and GDS that `make gds` builds with the flow of 3e25bd4 ended SIGNOFF PASS, with signoff/pending empty (runs/signoff_closure.rst). A clean checkout rebuilt the same database, GDS and views in 3 hours 8 minutes, and `make release` on that build ended SIGNOFF PASS under the release bars at c6208d0, with the own checks, the integration check and the parent trial passing (runs/release.rst). No file that a flow stage reads has changed from 3e25bd4 to v1.0, so every figure below holds for the tagged commit. Setup reads +0.0040 ns at the slow corner and hold +0.0712 ns at the fast corner, in both modes, by sign-off's timing. The project's own checks (stage balance, fanout, clone list, core skew, utilization, scan shift, four-state reset) pass on the same database.
 
 Three passes from synthesis routed at -0.736, -0.660 and -0.704 ns by sign-off's timing (runs/signoff_first.rst, runs/signoff_route.rst, runs/signoff_resistance.rst); the third carries the layer and estimate findings of runs/route_estimate.rst. A route stage with 0.5 ns of setup margin on the global routes routed worse (-0.989 ns, runs/route_margin.rst), since the loss to extraction sits on a few long nets. The ECO stage closes the rest on the routed block, in extracted rounds, each in an openroad session of its own (runs/eco_rounds.rst): it repairs on the extraction of the round before, legalizes new and resized cells around locked neighbours, estimates again the nets of every changed cell, routes only the changed nets and extracts again. Its hold view holds the shift mode's scan port budgets as well as the functional paths with `scan_en` free. Round 1 took the routed block from -0.704 to -0.159 ns, with hold, slew, capacitance and clock slew met; round 2 changed 191 nets and met setup by 4 ps. The margin is thin: the closing path is I0's operand `late_a_high[3]` to its branch redirect address, launched on a clock gate's branch and captured on the register tree. The stages after placement are not part of CI.
 
@@ -25,8 +25,8 @@ Three passes from synthesis routed at -0.736, -0.660 and -0.704 ns by sign-off's
 | outline | die 3.5:1, die area <= 3,625,000 um2 | die 3,560.64 x 1,016.82 um (3.50:1, 3,620,530 um2), core 3,540.48 x 994.14 um | check-floorplan, 0a63dec |
 | pins | fixed positions, by interface and edge | 446 ports placed from the pin table, all on their edges, gaps and layers | check-floorplan, 0a63dec |
 | cells | about 34,000 planned; locked at 68,000, with 1.5 times that allowed after synthesis | 69,955 logic cells synthesized, buffers and ties aside (153,492 with them); 103,623 placed and routed; sign-off size check passes | signoff_closure, 3e25bd4 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff_closure, 3e25bd4 |
-| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff_closure, 3e25bd4 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | release, c6208d0 |
+| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | release, c6208d0 |
 | core-domain skew | <= 0.6 ns | 0.484 ns over 8,480 sinks by the core skew script | core_skew script on the signed-off block, 3e25bd4 |
 | clock slew, typical corner | <= 150 ps | 103.6 ps worst of 8,633 clock pins | signoff_closure, 3e25bd4 |
 | fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script on the signed-off block, 3e25bd4 |
@@ -38,9 +38,9 @@ Three passes from synthesis routed at -0.736, -0.660 and -0.704 ns by sign-off's
 | scan | eight chains, shift through every chain | 8 chains of 169 to 1,210 flops, shift simulation passes | scan_shift script on the signed-off block, 3e25bd4 |
 | four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 3e25bd4 |
 
-signoff/pending is empty. Known weaknesses, none of them a sign-off miss (runs/eco_rounds.rst): the setup margin of the closing path is 4 ps; the ECO's locked legalization moves some cells by up to 174 um, which was not traced; a second ECO round with 0.25 ns of setup margin did not converge in detailed routing; and a second round run in the same openroad session as the first stopped with a segmentation fault, whose cause was not traced (each round now has a session of its own).
+Nothing is open on the sign-off and release bars: signoff/pending is empty, and the release run found no open item. Known weaknesses, none of them a sign-off miss (runs/eco_rounds.rst): the setup margin of the closing path is 4 ps; the ECO's locked legalization moves some cells by up to 174 um, which was not traced; a second ECO round with 0.25 ns of setup margin did not converge in detailed routing; and a second round run in the same openroad session as the first stopped with a segmentation fault, whose cause was not traced (each round now has a session of its own).
 
-One drawn mutant survives the testbench, as a listed miss: I1's `e3_media_wen` without its reset (rtl/vdsp_ipipe.sv). The flop clears at the first clock edge inside the core reset, since its inputs are already reset, and nothing reads it before that edge but the W stage's clock gate and the media bypass, whose loads are reset or unread until they load again. A probe outside the bench compared every output in every cycle for core resets at 24 phases, with MTM and MLW in flight in I1, and found the design and the mutant alike. The mutant shows only for a reset pulse shorter than one clock period with `scan_mode` high, which the interface rules out, and then only as the content of a media register, which the specification leaves undefined after a core reset. Two other behaviours were seen by the testbench and left as they are: the front end goes on refilling the I-cache after a halt, up to the two lines after the halted bundle, so IMISSES can rise while the core is halted; and the media registers are cleared by the core reset, where the specification leaves them undefined. Release 1.0 (the `--release` run on a clean checkout's build, release notes and tag) is not made yet.
+One drawn mutant survives the testbench, as a listed miss: I1's `e3_media_wen` without its reset (rtl/vdsp_ipipe.sv). The flop clears at the first clock edge inside the core reset, since its inputs are already reset, and nothing reads it before that edge but the W stage's clock gate and the media bypass, whose loads are reset or unread until they load again. A probe outside the bench compared every output in every cycle for core resets at 24 phases, with MTM and MLW in flight in I1, and found the design and the mutant alike. The mutant shows only for a reset pulse shorter than one clock period with `scan_mode` high, which the interface rules out, and then only as the content of a media register, which the specification leaves undefined after a core reset. Two other behaviours were seen by the testbench and left as they are: the front end goes on refilling the I-cache after a halt, up to the two lines after the halted bundle, so IMISSES can rise while the core is halted; and the media registers are cleared by the core reset, where the specification leaves them undefined.
 
 ## RTL freeze
 

@@ -9,7 +9,7 @@ core integration notes. The ports and registers are in the VDSP core interface.
 Build
 -----
 
-We built the block from a clean checkout of 6e4177f into an empty build folder with
+We built the block from a clean checkout of c555a07 into an empty build folder with
 ``make gds``, at the thread counts that the flow pins (8, and 14 for the ECO rounds). It
 took 3 hours 8 minutes:
 
@@ -33,9 +33,10 @@ took 3 hours 8 minutes:
 (``make handoff``), runs ``signoff run signoff/vdsp.toml --release -j 8`` and the
 project's own checks, copies their tables into the hand-off folder, reads the views as
 the chip would (integration check and parent trial), and writes the build digest. No
-file that a flow stage reads differs between 6e4177f, c6208d0 and v1.0, so every stage
-stamp of the build stood, and nothing was rebuilt. Between c6208d0 and v1.0 only these
-notes, the README and the run records changed.
+file that a flow stage reads differs between c555a07, c6208d0 and v1.0, so every stage
+stamp of the build stood, and no stage ran again. The hand-off scripts, the testbench and
+the committed views changed between c555a07 and c6208d0 (runs/release.rst), and between
+c6208d0 and v1.0 only these notes, the README and the run records.
 
 The block was closed with the flow of 3e25bd4, and the full sign-off run was made on
 that build (runs/signoff_closure.rst). The build digest (``make digest``) of the release

@@ -1,7 +1,7 @@
 Release build from a clean checkout
 ===================================
 
-``make gds`` on a clean checkout of 6e4177f with an empty build folder, then ``make
+``make gds`` on a clean checkout of c555a07 with an empty build folder, then ``make
 release``. The flow inputs are those of 3e25bd4, on which the block was closed and
 signed off (`signoff_closure <signoff_closure.rst>`_). The build took 3 hours 8 minutes,
 111 of them in routing and 58 in the ECO rounds.
@@ -26,7 +26,8 @@ not traced further.
 Timing model arc order
 ----------------------
 
-The first ``make release`` ran in the clean checkout, at 6e4177f. Its sign-off run failed
+The first ``make release`` ran in the clean checkout, brought to 6e4177f once the GDS
+was written; no flow input differs between the two commits. Its sign-off run failed
 one check, with every other check passing and ``record`` finding all 18 figures equal:
 
 .. code-block:: text

@@ -2,8 +2,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR     ?= $(PROJECT_ROOT)/build/flow
 RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 FLOW_THREADS ?= 8
-# The ECO stage's time is mostly the detailed route of its changed nets, which it runs
-# with more threads; its count is pinned, as every stage's is.
+# The route and ECO stages' time is mostly detailed routing, which they run with more
+# threads; their counts are pinned, as every stage's is.
+ROUTE_THREADS ?= 14
 ECO_THREADS  ?= 14
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
@@ -84,7 +85,7 @@ clean-flow:
 
 # STAGES AFTER PLACEMENT
 CTS_HASH   := $(call chain_hash,$(PLACE_HASH),$(addprefix $(FLOW_SCRIPTS)/,setup.tcl stage_timing.tcl cts.tcl) $(PROJECT_ROOT)/constraints/func.sdc)
-ROUTE_HASH := $(call chain_hash,$(CTS_HASH),$(FLOW_SCRIPTS)/route.tcl)
+ROUTE_HASH := $(call chain_hash,$(CTS_HASH) threads$(ROUTE_THREADS),$(FLOW_SCRIPTS)/route.tcl)
 # Each round of the ECO has a stamp of its own, named by the scripts of a round, so that
 # a change to the stage's round count goes on from the rounds already made. The thread
 # count is part of it.
@@ -115,7 +116,7 @@ $(CTS_STAMP): $(PLACE_STAMP)
 # ROUTING
 $(ROUTE_STAMP): $(CTS_STAMP)
 	rm -f $(FLOW_DIR)/stamps/5_route.*
-	cd $(FLOW_DIR) && $(OPENROAD_RUN) -log logs/5_route.log $(FLOW_SCRIPTS)/route.tcl
+	cd $(FLOW_DIR) && openroad -no_init -threads $(ROUTE_THREADS) -exit -log logs/5_route.log $(FLOW_SCRIPTS)/route.tcl
 	touch $@
 
 route-picture: $(ROUTE_STAMP)

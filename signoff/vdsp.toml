@@ -135,3 +135,10 @@ built = "build/handoff/vdsp_slow.lib"
 [[rebuilt]]
 committed = "views/vdsp_fast.lib"
 built = "build/handoff/vdsp_fast.lib"
+
+# POWER
+# Release 1.1 draws at most 135 mW at the typical corner on the sign-off workload, 16%
+# below release 1.0 (160.5 mW, of which 58.8 mW in the clock network).
+[[goal]]
+figure = "power_mw"
+max = 135

@@ -20,16 +20,21 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # CLOCK GATE CLONES
 # A stage gate serves up to 300 registers spread over a millimetre. The tree under it
 # then has six or seven levels, and the gate is clocked that much earlier than its
-# registers, which takes the same time from the enable path. Each gate is cloned once
-# for every 16 of its registers, which leaves two levels under each clone. A clone is
-# placed among its registers and shares the gate's clock, enable and test enable.
-# A group also spans at most 200 um: on the first routed block, one clone's 16 registers
-# lay 1.2 mm apart, its leaf buffer drove 820 um of wire, and two clock pins read 173 ps
-# of slew at the typical corner against the 150 ps limit.
-set group_size 16
-set group_span [expr {int(200.0 * [$block getDbUnitsPerMicron])}]
+# registers, which takes the same time from the enable path. Each gate is therefore
+# cloned, one clone for every group of at most eight of its registers within 100 um,
+# and a clone shares the gate's clock, enable and test enable. Each clone drives one
+# leaf buffer at the centre of its group (CLOCK GROUPS below), so that every gated
+# register sits two cells behind the tree.
+# Release 1.0 cloned for every 16 registers within 200 um and let the tree builder put
+# a tree of two levels of sg13g2_buf_16 under each clone: 2,507 buffers of the largest
+# size under 877 clones, most of the 58.8 mW of clock power on the workload. A clone
+# driving its group's leaf buffers over 200 um instead spread the registers' clock over
+# 0.99 ns (slow corner, placement estimate), since the clone's own output is weak; with
+# one leaf beside each clone the spread was 0.33 ns.
+set group_size 8
+set group_span [expr {int(100.0 * [$block getDbUnitsPerMicron])}]
 
-proc split_by_location {iterms size} {
+proc split_by_location {iterms size span} {
   if {[llength $iterms] < 2} {
     return [list $iterms]
   }
@@ -38,15 +43,15 @@ proc split_by_location {iterms size} {
   set ys [lmap point $points {lindex $point 3}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $size && max($width, $height) <= $::group_span} {
+  if {[llength $iterms] <= $size && max($width, $height) <= $span} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 2 : 3}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
   set half [expr {[llength $sorted] / 2}]
   return [concat \
-    [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
+    [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_location [lrange $sorted $half end] $size $span]]
 }
 
 proc centroid {iterms} {
@@ -74,8 +79,7 @@ foreach gate $gates {
     if {$iterm eq $output} continue
     set iterm
   }]
-  set groups [split_by_location $sinks $group_size]
-  if {[llength $groups] < 2} continue
+  set groups [split_by_location $sinks $group_size $group_span]
   $gate setLocation {*}[centroid [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -116,22 +120,87 @@ foreach port_name {scan_mode scan_en} {
   puts "Scan control $port_name: [llength $loads] loads behind one buffer, $left left on the port"
 }
 
+# CLOCK GROUPS
+# Every register of clk hangs on a leaf buffer (sg13g2_buf_4) that drives at most eight
+# registers within 100 um, the kit's fanout limit, and every leaf hangs on a group head:
+# a clock gate clone for gated registers, and for the others an sg13g2_buf_1, whose
+# delay with one leaf beside it is within 0.05 ns of the gate's at the slow corner
+# (Liberty tables: 0.21 against 0.25 ns at 15 fF and 0.1 ns of input slew). The tree
+# builder then sees the heads and the macros as its sinks, all of one depth, and needs
+# no delay chains to balance gated against free registers. Release 1.0 balanced them
+# with 245 delay buffers and 394 dummy loads, all of the largest sizes.
+proc iterm_pin {iterm} {
+  return [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+}
+
+proc centroid_um {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [centroid $iterms] {expr {double($value) / $dbu}}]
+}
+
+set leaf_count 0
+proc add_leaf {iterms} {
+  set name clock_leaf$::leaf_count
+  incr ::leaf_count
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $iterms {iterm_pin $iterm}] \
+    -location [centroid_um $iterms] -buffer_name $name -net_name clock_leaf]
+  return [[sta::sta_to_db_inst $buffer] findITerm A]
+}
+
+foreach gate $clock_gates {
+  set output [$gate findITerm GCLK]
+  set sinks [lmap iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    set iterm
+  }]
+  add_leaf $sinks
+}
+set gated_leaves $leaf_count
+
+set clock_net [[$block findBTerm clk] getNet]
+set free {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master getType] ne "CORE" || [$master getName] eq "sg13g2_slgcp_1"} continue
+  lappend free $iterm
+}
+# Each macro is a group of its own, so that its clock pin sits at the registers' depth.
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    lappend macro_pins $iterm
+  }
+}
+set head_count 0
+foreach group [concat [split_by_location $free $group_size $group_span] [lmap pin $macro_pins {list $pin}]] {
+  set leaf [add_leaf $group]
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [iterm_pin $leaf] -location [centroid_um $group] \
+    -buffer_name clock_head$head_count -net_name clock_head
+  incr head_count
+}
+puts "Clock groups: [llength $clock_gates] gates with a leaf each, [llength $free] other registers\
+  and [llength $macro_pins] macros in $head_count groups with [expr {$leaf_count - $gated_leaves}] leaves, [llength [$clock_net getITerms]] pins on clk"
+
 # CLOCK TREE
-# Leaves take eight sinks at most, the kit's fanout limit, which binds clock nets too.
-# The builder puts gates and macros on a tree of their own ahead of the registers and
-# balances the two with delay buffers. The clock enters on the west edge and reaches
-# sinks 3.5 mm away. With a trunk buffer every 200 um, the first routed block had 10 to
-# 11 buffers from the pin to each register and 3.3 to 3.5 ns of latency, about half the
-# period, on which the 5% derates act wherever launch and capture branches part. A
-# sg13g2_buf_16 drives 500 um of Metal4 or Metal5 (0.33 kohm, 63 fF) with far less delay
-# than a buffer stage, so the trunk takes a buffer every 500 um.
+# The builder works on the clock nets only (-clk_nets): heads, gates and macros are its
+# sinks, in clusters of eight at most, the kit's fanout limit, within 150 um. The clock
+# enters on the west edge and reaches sinks 3.5 mm away. A sg13g2_buf_8 drives 500 um
+# of Metal4 or Metal5 (0.33 kohm, 63 fF) at under 0.1 ns of slew at the typical corner,
+# so the trunk takes a buffer every 500 um and nothing larger; cluster buffers are
+# sg13g2_buf_4.
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -clk_nets {clk cfg_clk} \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_max_diameter 150 \
+  -sink_clustering_buffer sg13g2_buf_4 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 150 \
   -distance_between_buffers 500 \
+  -dont_use_dummy_load \
   -repair_clock_nets \
   -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -142,11 +211,78 @@ set_propagated_clock [all_clocks]
 split_clock_fanout
 estimate_parasitics -placement
 
-# REGISTER TREE
-# The builder balances the register tree against the tree of gates and macros with
-# delay buffers at its root, but leaves the gated registers about 0.2 ns behind the
-# others. Buffers are added at the root of the register tree until the two groups have
-# the same mean arrival.
+# CLOCK ENTRY
+# The builder puts each root buffer among the sinks, 1.8 mm from the pin for clk, and
+# its wire repair puts an sg13g2_buf_16 somewhere on that wire, leaving the port to drive
+# the rest: release 1.0 showed the chip 179 fF on clk and 80 fF on cfg_clk (slow corner
+# timing model). Such wire buffers become sg13g2_buf_8, an sg13g2_buf_4 beside each
+# clock pin now takes the port (3.7 fF of input), and sg13g2_buf_8 repeaters every 600
+# um or less carry the clock from it to the first buffer.
+foreach port_name {clk cfg_clk} {
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match clkbuf_* [$buffer getName]] || [$buffer findITerm X] eq "NULL"} break
+    puts "Clock entry $port_name: [$buffer getName] ([[$buffer getMaster] getName]) made sg13g2_buf_8"
+    replace_cell [get_cells [$buffer getName]] sg13g2_buf_8
+    set net [[$buffer findITerm X] getNet]
+  }
+  # A resized cell leaves the placement parasitics inconsistent (EST-0104 at the next
+  # insert_buffer) until they are estimated again.
+  estimate_parasitics -placement
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {[ord::dbu_to_microns [$box xMax]] + 10.0}]
+  set pin_y [ord::dbu_to_microns [$box yMin]]
+  lassign [centroid_um [[$port getNet] getITerms]] root_x root_y
+  set distance [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+  set repeaters [expr {max(0, int(ceil($distance / 600.0)) - 1)}]
+  for {set index $repeaters} {$index >= 0} {incr index -1} {
+    set share [expr {double($index) / ($repeaters + 1)}]
+    set location [list [expr {$pin_x + $share * ($root_x - $pin_x)}] [expr {$pin_y + $share * ($root_y - $pin_y)}]]
+    set loads [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == input"]
+    if {$index > 0} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+        -buffer_name ${port_name}_repeater$index -net_name ${port_name}_trunk
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+        -buffer_name ${port_name}_entry -net_name ${port_name}_entry
+    }
+  }
+  puts [format "Clock entry %s: first buffer %.0f um from the pin, %d repeaters" $port_name $distance $repeaters]
+}
+estimate_parasitics -placement
+
+# CLOCK NET TYPE
+# Nets made by insert_buffer are signal nets. Every net of the clock network, from each
+# clock port through buffers and gates down to the registers and macros, is marked as a
+# clock net, so that the router gives all of them the clock layers, as the estimate here
+# assumed.
+set clock_nets 0
+foreach port_name {clk cfg_clk} {
+  set queue [list [[$block findBTerm $port_name] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    $net setSigType CLOCK
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf_[0-9]+|slgcp_1)$} [[$inst getMaster] getName]]} continue
+      if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "Clock nets: $clock_nets"
+
+# GATED AND FREE REGISTERS
+# The mean clock arrival of each kind, for the stage log.
 proc behind_gate {iterm} {
   set net [$iterm getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
@@ -154,12 +290,14 @@ proc behind_gate {iterm} {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
       return 1
     }
-    set net [[$inst findITerm A] getNet]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
   }
   return 0
 }
-
-set step 0.1
 set gated {}
 set free {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
@@ -171,13 +309,11 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
     lappend free $arrival
   }
 }
-set offset [expr {([tcl::mathop::+ {*}$gated] / [llength $gated]) - ([tcl::mathop::+ {*}$free] / [llength $free])}]
-set register_root [get_pins clkbuf_regs_0_clk/A]
-for {set added 0} {$added < int(round($offset / $step))} {incr added} {
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $register_root \
-    -buffer_name register_clock_delay$added -net_name register_clock
+foreach group {gated free} {
+  set values [set $group]
+  puts [format "Clock at %s registers and macros: %d, mean %.3f ns, %.3f to %.3f ns" $group [llength $values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-puts [format "Register tree: gated registers %.3f ns after the others, %d buffers added at the root" $offset $added]
 estimate_parasitics -placement
 write_db $::env(FLOW_DIR)/4_1_tree.odb
 
@@ -202,10 +338,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 
 set_case_analysis 0 $scan_controls
 
 # MACRO CLOCKS
-# The builder gives each macro a chain of delay buffers to match it to the registers.
-# A macro sits between its address registers and its output registers, and the tighter
-# side sets whether it should be clocked earlier or later. Every buffer taken off or
-# added moves the macro clock by about 0.1 ns. A move never takes the other side below
+# Each macro hangs on a head and a leaf of its own, at the registers' depth. A macro
+# sits between its address registers and its output registers, and the tighter side
+# sets whether it should be clocked earlier or later. Only later is open here: every
+# sg13g2_buf_2 added ahead of the clock pin moves it by about 0.1 ns (Liberty: 0.13 to
+# 0.16 ns at 0.02 to 0.1 ns of input slew, lighter loads at the pin). A move never takes the other side below
 # zero slack, since repair can shorten the logic before a macro but not its read time.
 # The macro stays within 0.55 ns of every register, inside the skew limit of 0.6 ns.
 proc worst_slack_at {pins} {
@@ -219,6 +356,7 @@ proc worst_slack_at {pins} {
   return $worst
 }
 
+set step 0.1
 set skew_window 0.55
 set register_arrivals {}
 set macro_arrivals {}
@@ -248,29 +386,15 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   set moves [expr {min($moves, int(floor(($latest - $arrival) / $step)))}]
   set moves [expr {max($moves, int(ceil(($earliest - $arrival) / $step)))}]
 
-  set clock_pin [[sta::sta_to_db_inst $macro] findITerm A_CLK]
   set added 0
-  set removed 0
-  while {$moves < 0} {
-    set net [$clock_pin getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} break
-    set input_net [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $input_net
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    incr moves
-  }
   for {} {$moves > 0} {incr moves -1} {
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins -of_objects $macro -filter "name == A_CLK"] \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins -of_objects $macro -filter "name == A_CLK"] \
       -buffer_name macro_clock_delay$delay_count -net_name macro_clock
     incr delay_count
     incr added
   }
-  puts [format "Macro %s: clock at %.3f ns, write slack %.3f ns, read slack %.3f ns, %d delay buffers removed, %d added" \
-    [get_full_name $macro] $arrival $write_slack $read_slack $removed $added]
+  puts [format "Macro %s: clock at %.3f ns, write slack %.3f ns, read slack %.3f ns, %d delay buffers added" \
+    [get_full_name $macro] $arrival $write_slack $read_slack $added]
 }
 detailed_placement
 estimate_parasitics -placement

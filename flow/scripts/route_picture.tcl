@@ -7,8 +7,8 @@ if {[info exists ::env(PICTURE_DB)] && $::env(PICTURE_DB) ne ""} {
 
 # ROUTED CLOCK TREE
 # Only the macros and the routed clock nets are drawn, since signal wires cover the
-# whole band at this scale. The trunk (the first four levels of the tree) has a color
-# of its own.
+# whole band at this scale. The trunk (the entry buffer, its repeaters and the first four
+# levels of the tree) has a color of its own.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
@@ -22,7 +22,8 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   set group 0
-  if {$driver eq "NULL" || [regexp {^clkbuf_[0-3](_[0-9]+)*_clk(_regs)?$} [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || [regexp {^(clkbuf_[0-3](_[0-9]+)*(__f)?_(cfg_)?clk|(cfg_)?clk_(entry|repeater)[0-9]+|wire[0-9]+)$} \
+                                [[$driver getInst] getName]]} {
     set group 1
   }
   gui::highlight_net [$net getName] $group

@@ -227,7 +227,7 @@ proc split_clock_fanout {} {
       set first [expr {$group * $count / $groups}]
       set last [expr {($group + 1) * $count / $groups - 1}]
       set pins [get_pins [lmap load [lrange $loads $first $last] {lindex $load 1}]]
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
         -buffer_name clock_fanout$split -net_name clock_fanout
       incr split
     }

@@ -185,18 +185,21 @@ puts "Clock groups: [llength $clock_gates] gates with a leaf each, [llength $fre
 # CLOCK TREE
 # The builder works on the clock nets only (-clk_nets): heads, gates and macros are its
 # sinks, in clusters of eight at most, the kit's fanout limit, within 150 um. The clock
-# enters on the west edge and reaches sinks 3.5 mm away. A sg13g2_buf_8 drives 500 um
-# of Metal4 or Metal5 (0.33 kohm, 63 fF) at under 0.1 ns of slew at the typical corner,
-# so the trunk takes a buffer every 500 um and nothing larger; cluster buffers are
-# sg13g2_buf_4.
+# enters on the west edge and reaches sinks 3.5 mm away; the trunk takes a buffer every
+# 500 um. Cluster buffers are sg13g2_buf_8 and the levels above them sg13g2_buf_16, a
+# few hundred cells in all. With sg13g2_buf_4 and sg13g2_buf_8 there (flow run of
+# b777132) the extracted clock wires of the crowded pipe region held twice the estimated
+# capacitance (a cluster net of 417 um read 112 fF against 57 fF estimated, a level-3 net
+# 304 fF), the buffers driving them slewed at 0.25 to 0.38 ns, and the registers' clock
+# spread from 0.42 ns on the global routes to 0.73 ns extracted.
 clock_tree_synthesis \
   -clk_nets {clk cfg_clk} \
-  -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 150 \
-  -sink_clustering_buffer sg13g2_buf_4 \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -macro_clustering_size 8 \
   -macro_clustering_max_diameter 150 \
   -distance_between_buffers 500 \

@@ -866,9 +866,9 @@ Clock tree
 
 ``clk`` enters on the west edge and runs east on a trunk along the middle of the band, with local trees below it. The skew within the core domain must be at most 0.6 ns. ``cfg_clk`` serves only the ring node at the west end and gets its own small tree.
 
-The clock nets route on Metal4 and Metal5, which have about a quarter of the resistance that the platform assumes for clock wires, and the tree is built on an estimate of those two layers. Every register hangs on a leaf buffer (``sg13g2_buf_4``) that drives at most eight registers within 100 um, and every leaf on a group head. For gated registers the head is a copy of the stage clock gate, made for each group of eight of its registers and placed among them; for the others it is an ``sg13g2_buf_1``, whose delay with one leaf beside it is within 0.05 ns of the gate's. The tree builder then balances only the heads and the macros, all at one depth, with ``sg13g2_buf_4`` cluster buffers and ``sg13g2_buf_8`` above them, a buffer every 500 um on the trunk, and no delay chains or dummy loads. Each clock pin drives one ``sg13g2_buf_4`` beside it, and ``sg13g2_buf_8`` repeaters every 600 um or less carry ``clk`` to the root in the middle of the band. Each macro has a head and a leaf of its own and may be clocked later by up to 0.3 ns where its read side has the slack.
+The clock nets route on Metal4 and Metal5, which have about a quarter of the resistance that the platform assumes for clock wires, and the tree is built on an estimate of those two layers. Every register hangs on a leaf buffer (``sg13g2_buf_4``) that drives at most eight registers within 100 um, and every leaf on a group head. For gated registers the head is a copy of the stage clock gate, made for each group of eight of its registers and placed among them; for the others it is an ``sg13g2_buf_1``, whose delay with one leaf beside it is within 0.05 ns of the gate's. The tree builder then balances only the heads and the macros, all at one depth, with ``sg13g2_buf_8`` cluster buffers and ``sg13g2_buf_16`` above them, a buffer every 500 um on the trunk, and no delay chains or dummy loads. Each clock pin drives one ``sg13g2_buf_4`` beside it, and ``sg13g2_buf_8`` repeaters every 600 um or less carry ``clk`` to the root in the middle of the band. Each macro has a head and a leaf of its own and may be clocked later by up to 0.3 ns where its read side has the slack.
 
-Release 1.0 built the tree from ``sg13g2_buf_16`` throughout, with a clone for every 16 registers within 200 um and two levels of buffers under each, 245 delay buffers and 394 dummy loads: about 3,600 of the largest buffer for 8,633 clock pins, and 58.8 mW of its 160.5 mW in the clock network. On the same placement the tree stage of release 1.1 leaves the registers' clock within 0.319 ns of each other (0.606 ns before) at a mean latency of 2.49 ns, with setup met by +0.051 ns at the end of the stage (flow run of b777132, slow corner, placement estimate).
+Release 1.0 built the tree from ``sg13g2_buf_16`` throughout, with a clone for every 16 registers within 200 um and two levels of buffers under each, 245 delay buffers and 394 dummy loads: about 3,600 of the largest buffer for 8,633 clock pins, and 58.8 mW of its 160.5 mW in the clock network. On the same placement the tree stage of release 1.1 leaves the registers' clock within 0.251 ns of each other (0.629 ns before) at a mean latency of 2.15 ns (flow run of 0ceb0ba, slow corner, placement estimate, before repair). Cluster buffers of ``sg13g2_buf_4`` and levels of ``sg13g2_buf_8`` above them served on the estimate, but the crowded pipe region's clock wires held twice their estimated capacitance once routed, and the registers' clock spread 0.73 ns extracted (flow run of b777132).
 
 Timing budgets
 --------------

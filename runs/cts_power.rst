@@ -154,3 +154,54 @@ twice as many gates, which electrical repair buffers; the gates' own power is in
 estimate. The macros sit among the registers: their clock pins came out at 2.395 to
 2.453 ns, and the stage clocked three of them later by two or three ``sg13g2_buf_2``
 where their read side had the slack.
+
+Routed
+------
+
+Both trees were routed by the route stage (``make route``, 14 threads), with the
+parasitics of its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b777132: ``buf_4`` clusters, ``buf_8`` levels
+     - 0ceb0ba: ``buf_8`` clusters, ``buf_16`` levels
+   * - latency mean, spread after the tree (slow, placement estimate, after repair)
+     - 2.494, 0.319 ns
+     - 2.161, 0.243 ns
+   * - setup WNS after the tree
+     - +0.051 ns
+     - +0.031 ns
+   * - setup WNS, TNS on the global routes, after repair
+     - -0.086, -1.22 ns
+     - -0.150, -1.04 ns
+   * - clock spread on the global routes
+     - 0.424 ns
+     - 0.336 ns
+   * - setup WNS, TNS extracted (routed block)
+     - -0.323, -6.76 ns
+     - -0.332, -3.95 ns
+   * - hold WNS extracted, fast corner
+     - -0.012 ns
+     - -0.026 ns
+   * - clock latency mean, spread extracted (slow)
+     - 2.884, 0.727 ns
+     - 2.462, 0.526 ns
+   * - clock power estimate on the extracted parasitics
+     - 25.1 mW
+     - 27.9 mW
+   * - tree stage; route stage time
+     - not timed alone (trials ran beside it); 50 min
+     - 5 min; 49 min
+
+On the first tree, a register at the far end of the pipe region was 3.336 ns behind the
+pin, 0.39 ns of it in one cluster buffer (``sg13g2_buf_4``) that drove eight gate clones
+over 417 um of wire with 112 fF, twice the estimate for that length, at 0.25 ns of
+slew; the level above it drove 1,335 um with 304 fF at up to 0.38 ns. Extraction put
+0.34 ns on the mean latency over the global route estimate, unevenly: the crowded
+middle of the band took most of it. With ``sg13g2_buf_8`` clusters and
+``sg13g2_buf_16`` levels (409 cells), the extracted spread fell to 0.526 ns at 2.8 mW
+more clock power by the estimate. The clock power estimate on extracted parasitics
+reads within 3% of the same tree's placement estimate (25.1 against 24.4 mW for
+b777132), so the placement estimates above stand as a comparison.

@@ -97,4 +97,4 @@ The test command is `make check`. It runs the model tests, checks that the gener
 | `make digest` | SHA-256 of each stage's database and each hand-off view into build/digest.txt, with the write dates of GDS and SPEF masked, to compare two builds |
 | `make check` | the landing checks |
 
-Each stage saves its database in build/flow and is redone when the content of its inputs changes. The thread count is pinned at 8 (`FLOW_THREADS`), since placement at another count gives another result, and at 14 for the ECO stage (`ECO_THREADS`), whose rounds are mostly detailed routing; each ECO round has a stamp of its own, named with that count.
+Each stage saves its database in build/flow and is redone when the content of its inputs changes. The thread count is pinned at 8 (`FLOW_THREADS`), since placement at another count gives another result, and at 14 for the route stage (`ROUTE_THREADS`) and the ECO stage (`ECO_THREADS`), which are mostly detailed routing; the route stamp and each ECO round's stamp are named with that count.

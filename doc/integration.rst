@@ -6,7 +6,7 @@ The ``vdsp`` block is hardened flat in IHP SG13G2 and placed on the chip between
 Views
 -----
 
-We hand over one set of views for each release of the block:
+Each release of the block comes with one set of views:
 
 - a LEF abstract with pins, obstructions and antenna data,
 - Liberty timing models at the slow and the fast corner, one corner for each file,
@@ -79,6 +79,8 @@ Clocks and resets
 
 ``clk`` runs at 7.52 ns (133 MHz). ``cfg_clk`` runs at 40 ns and is asynchronous to ``clk``, so the chip needs no phase relation between them. Both trees are built inside the block, and the Liberty models carry each one as its minimum and maximum clock tree path.
 
+Each clock pin drives one ``sg13g2_buf_4`` placed beside it, so the chip's tree sees a small, fixed load: |clock_pin_load|. Release 1.0 showed 179 fF on ``clk`` and 80 fF on ``cfg_clk``, the wire to its first buffer. The models' clock tree paths (rising edge, minimum to maximum) are |clk_tree_paths| for ``clk`` and |cfg_clk_tree_paths| for ``cfg_clk``.
+
 The port budgets count from the mean clock arrival at the block's registers. The chip must therefore balance its own sinks of each clock against the block's mean insertion delay, |clk_latency| for ``clk`` and |cfg_clk_latency| for ``cfg_clk``, and not against the clock pin.
 
 Both resets are active low and asynchronous. Each is asserted at once and released through a synchronizer in its own clock domain, so the chip may release them at any time. Each reset must be held low for at least three cycles of its clock. The edges at which transfers stop and start again are given in the VDSP core interface, section Resets. Note that the chip must reset the AXI slave port that faces this master with ``rst_n``, because the core does not wait for responses to requests that were in flight.
@@ -120,7 +122,7 @@ The time left inside is the period less the budget and the 225 ps setup uncertai
 - clock-to-output - L <= T - B - 0.225 ns, read at the assumed load,
 - clock-to-output - L >= 0.05 ns.
 
-On the models of the signed-off block (``make integration-check`` on the views of 3e25bd4), the least margins against these rules were, at the slow corner, +1.941 ns of setup on the AXI ports (``m_axi_bresp[1]``), +1.632 ns on the streams (``stream_out_ready``) and +23.048 ns on the ring (``ring_out_data[5]``), and at the fast corner +0.108 ns of hold on the AXI ports (``m_axi_wdata[18]``), +0.093 ns on the streams (``stream_out_data[14]``) and +0.107 ns on the ring (``ring_in_data[5]``). The models' insertion delays were 2.128 ns (``clk``) and 0.429 ns (``cfg_clk``) slow, and 1.044 ns and 0.206 ns fast.
+On the models of the release 1.1 block (``make integration-check`` on the views of the flow of 0ceb0ba), the least margins against these rules were, at the slow corner, +2.013 ns of setup on the AXI ports (``m_axi_rresp[1]``), +1.736 ns on the streams (``stream_out_ready``) and +22.677 ns on the ring (``ring_in_data[5]``), and at the fast corner +0.182 ns of hold on the AXI ports (``m_axi_awaddr[5]``), +0.116 ns on the streams (``stream_out_data[42]``) and +0.109 ns on the ring (``ring_in_valid``). The models' insertion delays were 2.382 ns (``clk``) and 0.788 ns (``cfg_clk``) slow, and 1.052 ns and 0.330 ns fast. Release 1.0's models read 2.128 and 0.429 ns slow, 1.044 and 0.206 ns fast.
 
 Every AXI, stream and ring output comes straight from a flip-flop. Sixty-one AXI ports have no arcs. They are the outputs that are constant for every transaction (``m_axi_*burst``, ``*cache``, ``*prot``, ``*qos``, ``*lock``, ``*size``, ``awlen``, ``wlast``, ``awid``, the three low address bits, ``arlen[7:1]`` and ``arid[1]``) and the unread input ``m_axi_bid``.
 
@@ -166,6 +168,9 @@ Known limits
 - The models have one clock-to-output value for each arc, which the chip also uses for hold, and no derates or uncertainty. The check's margins therefore read above the block's own. On models of the placed block (flow pass 3, ideal clocks, an estimate) the difference was up to 0.13 ns on the four ports compared.
 - The insertion delay in the check is the midpoint of each clock's minimum and maximum tree path in the model, unless it is given.
 
-.. |clk_latency| replace:: 2.61 ns at the slow corner, 1.67 ns at the typical and 1.13 ns at the fast corner (mean at the 8,464 clk sinks, sign-off timing of the full run on the signed-off block, 3e25bd4)
-.. |cfg_clk_latency| replace:: 0.72 ns at the slow corner, 0.45 ns at the typical and 0.30 ns at the fast corner (mean at the 169 cfg_clk sinks, same run)
-.. |current_typ| replace:: about 134 mA (160.5 mW at 1.2 V, the power check of the full run on the signed-off block, 3e25bd4)
+.. |clk_latency| replace:: 2.35 ns at the slow corner, 1.51 ns at the typical and 1.03 ns at the fast corner (mean at the clk registers, sign-off timing of the release 1.1 block, flow of 0ceb0ba; 2.61, 1.67 and 1.13 ns in release 1.0)
+.. |cfg_clk_latency| replace:: 0.82 ns at the slow corner, 0.52 ns at the typical and 0.34 ns at the fast corner (mean at the 169 cfg_clk sinks, same run; 0.72, 0.45 and 0.30 ns in release 1.0)
+.. |current_typ| replace:: about 109 mA (130.3 mW at 1.2 V, of which 29.5 mW in the clock network, the power check of sign-off on the release 1.1 block, flow of 0ceb0ba; 160.5 mW in release 1.0)
+.. |clock_pin_load| replace:: 5.1 fF on ``clk`` and 5.2 fF on ``cfg_clk`` in the slow model, 5.3 fF on each in the fast model (views of the release 1.1 block)
+.. |clk_tree_paths| replace:: 2.128 to 2.637 ns slow and 0.927 to 1.176 ns fast
+.. |cfg_clk_tree_paths| replace:: 0.773 to 0.803 ns slow and 0.321 to 0.339 ns fast

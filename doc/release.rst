@@ -1,17 +1,207 @@
-VDSP core release 1.0
+VDSP core release 1.1
 =====================
 
-Release 1.0 hands over the ``vdsp`` block, hardened flat in IHP SG13G2 and signed off at
-133 MHz at the slow and fast corners in both modes (``func`` and ``shift``). It is tagged
-``v1.0``. How the chip places, clocks, powers and tests the block is given in the VDSP
-core integration notes. The ports and registers are in the VDSP core interface.
+Release 1.1 is commit 3012c22, which holds the flow, the committed views and the sign-off record of the block below; these notes and the README came after it. It is the ``vdsp`` block of release 1.0 in the same
+outline with the same pins and pin shapes, at 133 MHz, drawing 130.3 mW at the typical
+corner on the sign-off workload against 160.5 mW for release 1.0 (goal at most 135 mW).
+The RTL, the constraints and the placement are those of release 1.0; the clock tree,
+the clock entry and everything after them are new. The chip can put it where 1.0 stood;
+what changes for the chip is the clock pins' load, the insertion delays and the supply
+current, all given in the VDSP core integration notes.
+
+What changed
+------------
+
+- The clock tree (runs/cts_power.rst). Each stage clock gate is copied for every group
+  of at most eight of its registers within 100 um (1,742 copies of 78 gates, 877 in
+  1.0), and each copy drives one ``sg13g2_buf_4`` leaf. The other registers hang on the
+  same kind of leaf behind an ``sg13g2_buf_1`` head. The tree builder balances the heads
+  and the macros alone, with ``sg13g2_buf_8`` clusters and ``sg13g2_buf_16`` levels
+  (409 cells), and adds no delay chains or dummy loads. Release 1.0 had about 3,600
+  ``sg13g2_buf_16`` and 394 dummy loads for the same 8,633 clock pins.
+- The clock entry. An ``sg13g2_buf_4`` beside each clock pin, and ``sg13g2_buf_8``
+  repeaters to the root: the slow model shows the chip 5.1 fF on ``clk`` and 5.2 fF on
+  ``cfg_clk``, against 179 and 80 fF.
+- The route stage runs detailed routing on 14 threads (8 in 1.0).
 
 Build
 -----
 
-We built the block from a clean checkout of c555a07 into an empty build folder with
-``make gds``, at the thread counts that the flow pins (8, and 14 for the ECO rounds). It
-took 3 hours 8 minutes:
+The build of the signed-off block ran in a fresh build folder on a machine of 15 cores,
+at the flow's pinned thread counts (8; 14 for the route stage and the ECO rounds). The
+stages were timed as they ran; the placement was built twice (the second time because
+the tree stage's shared procedures, which the placement stage also reads, changed), and
+the tree stage ran beside trial runs, except for its last run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - time (min)
+   * - synthesis, floorplan
+     - 5
+   * - placement
+     - 6
+   * - clock tree (last run)
+     - 5
+   * - global and detailed routing
+     - 49
+   * - ECO: extraction, round 1, round 2
+     - 63
+   * - fill, GDS
+     - 3
+
+Release 1.0's route stage took 111 minutes on 8 threads here, and 4 hours 38 minutes on
+another machine of the same kind: plan a rebuild with that spread in mind.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - build
+     - verdict
+     - time
+   * - ``signoff run signoff/vdsp.toml --record -j 8``
+     - flow of 0ceb0ba, at 63eef94
+     - **SIGNOFF PASS**: 30 passed; not applicable: frozen, levels, faults, record
+     - 65 min
+   * - ``make release`` (``signoff run signoff/vdsp.toml --release``)
+     - same build, at 3012c22
+     - **SIGNOFF PASS**: 31 passed; not applicable: frozen, levels, faults
+     - 13 min
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.0
+   * - setup, slow corner (functional); shift
+     - +0.0602 ns, the I-cache tag macro's read into ``tag_q[39]``; +14.478 ns
+     - +0.003967 ns, I0's ``late_a_high[3]`` to ``e2_redirect_addr[18]``; +14.306 ns
+   * - hold, fast / typical / slow, both modes
+     - +0.0782 / +0.161 / +0.296 ns
+     - +0.0712 / +0.157 / +0.270 ns
+   * - clk latency, mean at the registers (slow / typical / fast)
+     - 2.350 / 1.509 / 1.028 ns
+     - 2.611 / 1.671 / 1.129 ns
+   * - clock skew; port register skew; clock slew at the typical corner
+     - 0.509 ns; 0.319 ns; 91.2 ps
+     - 0.488 ns; 0.305 ns; 103.6 ps
+   * - power at the typical corner, workload
+     - 130.3 mW: clock 29.5, sequential 37.7, macros 42.7, combinational 20.3
+     - 160.5 mW: clock 58.8, sequential 37.9, macros 42.7, combinational 21.1
+   * - static IR drop, fed at the block pins
+     - 0.10% (1.22 mV)
+     - 0.156% on VDD, 0.129% on VSS
+   * - cells placed; cell area; utilization
+     - 103,456; 1,461,457 um2; 61.4%
+     - 103,623; 1,561,041 um2; 64.3%
+   * - wire
+     - 7,284,941 um, 778,274 vias
+     - 7,583,045 um, 810,525 vias
+   * - coverage; mutants
+     - 99.80% lines, 98.32% branches; 29 of 30, 20 of 20
+     - the same
+
+The project's own checks on the same database (``make own-checks``): stage balance
+0.479 ns (E1 6.31, E2 6.03, E3 5.83 ns), fanout worst 32 (synthesized and routed), clone
+list 151 registers in 59 sets with worst stage slack +0.435 ns, core skew 0.492 ns over
+8,480 sinks, utilization 61.4%, scan shift through 8 chains of 169 to 1,210 flops, and
+the four-state reset: 0 of 7 failed. The integration check passed 21 items on the new
+views; the clock insertion delays in the models are 2.382 ns (``clk``) and 0.788 ns
+(``cfg_clk``) at the slow corner.
+
+Views
+-----
+
+The hand-off folder (build/handoff) holds the views below, with the SHA-256 that the
+build wrote into build/handoff/SHA256SUMS. The GDS and SPEF carry the date of their
+writing, so another build gives other sums for them even when it is the same layout
+(``make digest`` masks those dates). The LEF abstract has the pins and obstructions of
+release 1.0; its antenna data changed on 32 input pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - SHA-256
+   * - vdsp.gds
+     - layout, as signed off
+     - ``01b2a59ce1366a8500b1a78813a6f58f32118a73e0fbbfa1edf8d2f41038a26f``
+   * - vdsp.lef
+     - abstract: outline, pins, obstructions on Metal1 to Metal5, supply pins on TopMetal1, antenna data
+     - ``d99777a30a03acc27c4392ff64e18c4ab03b694fccb52bb85fbc094beace7618``
+   * - vdsp.v
+     - netlist without supply pins
+     - ``c683ba1b2980997d7b7d12ca3d31c0ed53fe2a44914ad9458f98433f4c221759``
+   * - vdsp_pg.v
+     - netlist with supply pins
+     - ``2eb95f7403413de182fc76b18bde8d6753a8db7ab9d09368185c3ff0682d2110``
+   * - vdsp_slow.spef
+     - parasitics, slow corner
+     - ``a855e8c7f0cac37bdd17afea1f7d375d1ed1703040a2d85ccdb811e1c77fafb5``
+   * - vdsp_fast.spef
+     - parasitics, fast corner
+     - ``70cd8f716908b130a0c07891edbea93ca31c20469d7f504cc768598bfd9a183b``
+   * - vdsp_slow.lib
+     - timing model, slow corner
+     - ``e7ef7957fd216cea86cb6f24af9b814ac98569a715e6eeb870e340ff71142e36``
+   * - vdsp_fast.lib
+     - timing model, fast corner
+     - ``eca081220658d5c4178923e055c8817831b3a2e32475952cf5eeee9b9ac9ab82``
+   * - vdsp_func.sdc
+     - functional mode constraints, budgets as numbers
+     - ``06722d22ab6651684196827346fa9392ecd640065aad7a91c51b7b6c24259b40``
+   * - vdsp_shift.sdc
+     - shift mode constraints, budgets as numbers
+     - ``2e1d8022586dee8a09f2087bff7be656c46ee9d091cec4b879f2eb2d21048723``
+   * - vdsp_scan.rst
+     - scan chains, their ports, lengths and clocks, and the shift protocol
+     - ``9a378bc81c86c322355bab2b04186c107689628485df4161759fe8402c94c7de``
+
+Open items
+----------
+
+signoff/pending is empty. These limits stand:
+
+- The setup margin is 60 ps, on the I-cache tag macro's read into ``tag_q[39]``.
+- The clock skew is 0.509 ns of the 0.6 ns that the core allows, more than release
+  1.0's 0.488 ns: extraction puts more delay on the clock wires of the crowded middle of
+  the band than the tree stage's estimate does.
+- Power comes from a simulation without cell delays, so glitch power is left out. The
+  clock power figures of the tree trials (runs/cts_power.rst) are estimates.
+- The DRC and LVS take the eight SRAM macros as black boxes, and density is left to the
+  chip's fill. The equivalence and RTL checks compare with ``scan_en`` low only.
+- One drawn mutant survives the testbench (I1's ``e3_media_wen`` without its reset), as
+  in release 1.0, and the front end's refills after a halt stand as described there.
+
+VDSP core release 1.0
+=====================
+
+Release 1.0 is commit 404ec0a (tagged ``v1.0`` where the tag was kept; the repository
+as it landed holds the commit, not the tag). It hands over the ``vdsp`` block, hardened
+flat in IHP SG13G2 and signed off at 133 MHz at the slow and fast corners in both modes
+(``func`` and ``shift``). How the chip places, clocks, powers and tests the block is
+given in the VDSP core integration notes of that commit. The ports and registers are in
+the VDSP core interface.
+
+To build release 1.0, check out 404ec0a into a clean folder and run ``make gds
+handoff`` with an empty build folder (``make release`` adds the sign-off run and the
+checks). A clean checkout of its flow inputs rebuilt the same databases, GDS and views
+as the signed-off build (equal build digest, see below). The later releases change the
+flow, so a checkout of a later commit does not build 1.0.
+
+Build
+-----
+
+The block was built from a clean checkout of c555a07 into an empty build folder with
+``make gds``, at the thread counts that the flow pins (8, and 14 for the ECO rounds), on
+a machine of 15 cores. It took 3 hours 8 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +219,12 @@ took 3 hours 8 minutes:
    * - fill, GDS
      - 2
 
-``make release`` then ran at c6208d0 on that build. It writes the hand-off views
+On another machine of the same kind, ``make signoff`` from a clean checkout of 404ec0a
+rebuilt the routed block at -0.704 ns (TNS -21.13 ns) and ECO round 2 at +0.004 ns of
+setup and +0.071 ns of hold, as recorded, and its rebuilt views were equal; its route
+stage took 4 hours 38 minutes against the 111 minutes above.
+
+``make release`` then ran at c6208d0 on the 3-hour build. It writes the hand-off views
 (``make handoff``), runs ``signoff run signoff/vdsp.toml --release -j 8`` and the
 project's own checks, copies their tables into the hand-off folder, reads the views as
 the chip would (integration check and parent trial), and writes the build digest. No

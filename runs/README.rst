@@ -291,6 +291,22 @@ standard cell area without the eight macros (700,783 um2).
      -
      - 0
      - 1,561,041
+   * - `cts_power <cts_power.rst>`_
+     - tree stage trials for clock power, two trees routed (b777132, 0ceb0ba)
+     - -0.332
+     - -3.95
+     - -0.026
+     - 0
+     - 0
+     -
+   * - `signoff_power <signoff_power.rst>`_
+     - release 1.1: ECO, GDS, full sign-off and --release run (0ceb0ba flow)
+     - +0.060
+     - 0.00
+     - +0.078
+     - 0
+     - 0
+     - 1,461,457
 
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.

@@ -10,35 +10,37 @@ The specification is in doc/plan.rst, the ports and ring registers in doc/interf
 
 ## Status
 
-The block is **signed off** at 133 MHz, slow and fast, in both modes, and **released as 1.0** (tag `v1.0`, release notes in doc/release.rst). The full `signoff run signoff/vdsp.toml` on the routed block and GDS that `make gds` builds with the flow of 3e25bd4 ended SIGNOFF PASS, with signoff/pending empty (runs/signoff_closure.rst). A clean checkout rebuilt the same database, GDS and views in 3 hours 8 minutes, and `make release` on that build ended SIGNOFF PASS under the release bars at c6208d0, with the own checks, the integration check and the parent trial passing (runs/release.rst). No file that a flow stage reads has changed from 3e25bd4 to v1.0, so every figure below holds for the tagged commit. Setup reads +0.0040 ns at the slow corner and hold +0.0712 ns at the fast corner, in both modes, by sign-off's timing. The project's own checks (stage balance, fanout, clone list, core skew, utilization, scan shift, four-state reset) pass on the same database.
+The block is **signed off** at 133 MHz, slow and fast, in both modes, and **released as 1.1** at commit 3012c22 (release notes in doc/release.rst). Release 1.1 is the same `vdsp` in the same outline with the same pins, drawing 130.3 mW at the typical corner on the sign-off workload against 160.5 mW for release 1.0 (goal at most 135 mW): the clock network went from 58.8 to 29.5 mW. The full `signoff run signoff/vdsp.toml --record` on the routed block and GDS that `make gds` builds with the flow of 0ceb0ba ended SIGNOFF PASS, and `make release` on that build ended SIGNOFF PASS under the release bars, with the own checks, the integration check and the parent trial passing (runs/signoff_power.rst). signoff/pending is empty. Setup reads +0.060 ns at the slow corner, on the I-cache tag macro's read into `tag_q[39]`, and hold +0.078 ns at the fast corner, in both modes, by sign-off's timing.
 
-Three passes from synthesis routed at -0.736, -0.660 and -0.704 ns by sign-off's timing (runs/signoff_first.rst, runs/signoff_route.rst, runs/signoff_resistance.rst); the third carries the layer and estimate findings of runs/route_estimate.rst. A route stage with 0.5 ns of setup margin on the global routes routed worse (-0.989 ns, runs/route_margin.rst), since the loss to extraction sits on a few long nets. The ECO stage closes the rest on the routed block, in extracted rounds, each in an openroad session of its own (runs/eco_rounds.rst): it repairs on the extraction of the round before, legalizes new and resized cells around locked neighbours, estimates again the nets of every changed cell, routes only the changed nets and extracts again. Its hold view holds the shift mode's scan port budgets as well as the functional paths with `scan_en` free. Round 1 took the routed block from -0.704 to -0.159 ns, with hold, slew, capacitance and clock slew met; round 2 changed 191 nets and met setup by 4 ps. The margin is thin: the closing path is I0's operand `late_a_high[3]` to its branch redirect address, launched on a clock gate's branch and captured on the register tree. The stages after placement are not part of CI.
+The clock tree was rebuilt for power (runs/cts_power.rst). Every register hangs on an `sg13g2_buf_4` leaf of at most eight registers within 100 um, behind a group head: a clock gate clone for each group of gated registers, an `sg13g2_buf_1` for the others. The tree builder balances the heads and macros alone with `sg13g2_buf_8` clusters and `sg13g2_buf_16` levels, with no delay chains or dummy loads, and an `sg13g2_buf_4` at each clock pin shows the chip 5.1 fF on `clk` and 5.2 fF on `cfg_clk` (179 and 80 fF in release 1.0). The RTL is unchanged. From the routed block the ECO stage closes the rest in extracted rounds, each in an openroad session of its own (runs/eco_rounds.rst): round 1 took the routed block from -0.332 to +0.023 ns, and round 2 to +0.060 ns. The stages after placement are not part of CI.
+
+Release 1.0 is commit 404ec0a (tagged `v1.0` where the tag was kept). To build it, check out 404ec0a into a clean folder and run `make gds handoff` (or `make release`) with an empty build folder; a clean checkout rebuilt the same databases and views as its signed-off build. Its figures are in doc/release.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | +0.0040 ns, no failing endpoint of 18,920 (sign-off timing, full run) | signoff_closure, 3e25bd4 |
-| hold, both modes and corners | met | +0.0712 ns fast, +0.157 ns typical, +0.270 ns slow, alike in functional and shift mode | signoff_closure, 3e25bd4 |
+| core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | +0.0602 ns, the I-cache tag macro's read into `tag_q[39]` (sign-off timing, full run) | signoff_power, 63eef94 |
+| hold, both modes and corners | met | +0.0782 ns fast, +0.161 ns typical, +0.296 ns slow, alike in functional and shift mode | signoff_power, 63eef94 |
 | sustained throughput | 4000 MACs per 1000 cycles | 4000; an 8-tap image row filter reaches 3,047 with no stall | sign-off bench, 8873bfa; throughput, 8873bfa |
 | latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, 5b5d196 |
-| media stage balance | spread <= 1.128 ns | 0.396 ns (E1 6.13, E2 6.15, E3 5.75 ns, extracted) | stage_balance script on the signed-off block, 3e25bd4 |
+| media stage balance | spread <= 1.128 ns | 0.479 ns (E1 6.31, E2 6.03, E3 5.83 ns, extracted) | stage_balance script on the release 1.1 block, 0ceb0ba flow |
 | starting utilization | 52% | 52.0% (1,828,805 um2 of cells and macros) | floorplan stage, 07763d7 |
 | outline | die 3.5:1, die area <= 3,625,000 um2 | die 3,560.64 x 1,016.82 um (3.50:1, 3,620,530 um2), core 3,540.48 x 994.14 um | check-floorplan, 0a63dec |
 | pins | fixed positions, by interface and edge | 446 ports placed from the pin table, all on their edges, gaps and layers | check-floorplan, 0a63dec |
-| cells | about 34,000 planned; locked at 68,000, with 1.5 times that allowed after synthesis | 69,955 logic cells synthesized, buffers and ties aside (153,492 with them); 103,623 placed and routed; sign-off size check passes | signoff_closure, 3e25bd4 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | release, c6208d0 |
-| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | release, c6208d0 |
-| core-domain skew | <= 0.6 ns | 0.484 ns over 8,480 sinks by the core skew script | core_skew script on the signed-off block, 3e25bd4 |
-| clock slew, typical corner | <= 150 ps | 103.6 ps worst of 8,633 clock pins | signoff_closure, 3e25bd4 |
-| fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script on the signed-off block, 3e25bd4 |
-| static IR drop | <= 3% per rail | 0.16% on VDD (1.87 mV), 0.13% on VSS, fed at the block pins (estimate for the block alone) | signoff_closure, 3e25bd4 |
-| power | | 160.5 mW on the workload at the typical corner (clock 58.8 mW, macros 42.7 mW) | signoff_closure, 3e25bd4 |
-| routing, antennas, LVS | clean | clean | signoff_closure, 3e25bd4 |
-| DRC | clean | clean (density not checked by sign-off) | signoff_closure, 3e25bd4 |
-| register cloning | issue valids, miss stall, bypass selects and multiplier operands copied by load group | 151 registers in 59 sets; issue valids, miss stall and bypass selects copied where their loads spread over 150 um; each multiplier operand flop drives one gate, the late operand select, and needs no copy; worst slack of a copy's stage +0.380 ns | clone_list script on the signed-off block, 3e25bd4 |
-| scan | eight chains, shift through every chain | 8 chains of 169 to 1,210 flops, shift simulation passes | scan_shift script on the signed-off block, 3e25bd4 |
+| cells | about 34,000 planned; locked at 68,000, with 1.5 times that allowed after synthesis | 69,955 logic cells synthesized, buffers and ties aside (153,492 with them); 103,456 placed and routed, 1,461,457 um2 (1.0: 103,623, 1,561,041 um2); sign-off size check passes | signoff_power, 63eef94 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | signoff_power, 63eef94 |
+| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff_power, 63eef94 |
+| core-domain skew | <= 0.6 ns | 0.492 ns over 8,480 sinks by the core skew script (0.509 ns by sign-off) | core_skew script on the release 1.1 block, 0ceb0ba flow |
+| clock slew, typical corner | <= 150 ps | 91.2 ps worst (sign-off's clocks check) | signoff_power, 63eef94 |
+| fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script on the release 1.1 block, 0ceb0ba flow |
+| static IR drop | <= 3% per rail | 0.10% (1.22 mV), fed at the block pins (estimate for the block alone) | signoff_power, 63eef94 |
+| power | release 1.1: <= 135 mW on the sign-off workload, typical corner | 130.3 mW (clock 29.5, sequential 37.7, macros 42.7, combinational 20.3 mW); release 1.0: 160.5 mW (clock 58.8 mW) | signoff_power, 63eef94 |
+| routing, antennas, LVS | clean | clean | signoff_power, 63eef94 |
+| DRC | clean | clean (density not checked by sign-off) | signoff_power, 63eef94 |
+| register cloning | issue valids, miss stall, bypass selects and multiplier operands copied by load group | 151 registers in 59 sets; issue valids, miss stall and bypass selects copied where their loads spread over 150 um; each multiplier operand flop drives one gate, the late operand select, and needs no copy; worst slack of a copy's stage +0.435 ns | clone_list script on the release 1.1 block, 0ceb0ba flow |
+| scan | eight chains, shift through every chain | 8 chains of 169 to 1,210 flops, shift simulation passes | scan_shift script on the release 1.1 block, 0ceb0ba flow |
 | four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 3e25bd4 |
 
-Nothing is open on the sign-off and release bars: signoff/pending is empty, and the release run found no open item. Known weaknesses, none of them a sign-off miss (runs/eco_rounds.rst): the setup margin of the closing path is 4 ps; the ECO's locked legalization moves some cells by up to 174 um, which was not traced; a second ECO round with 0.25 ns of setup margin did not converge in detailed routing; and a second round run in the same openroad session as the first stopped with a segmentation fault, whose cause was not traced (each round now has a session of its own).
+Nothing is open on the sign-off and release bars: signoff/pending is empty. Known weaknesses, none of them a sign-off miss: the setup margin of the closing path is 60 ps; the core skew is 0.492 ns of 0.6 (0.484 ns in release 1.0), since extraction puts more delay than the tree stage's estimate on the clock wires of the crowded middle of the band; the ECO's locked legalization moved cells by up to 107 um in round 1, which was not traced; in release 1.0 a second ECO round with 0.25 ns of setup margin did not converge in detailed routing, and a second round in the same openroad session as the first stopped with a segmentation fault (each round now has a session of its own, runs/eco_rounds.rst).
 
 One drawn mutant survives the testbench, as a listed miss: I1's `e3_media_wen` without its reset (rtl/vdsp_ipipe.sv). The flop clears at the first clock edge inside the core reset, since its inputs are already reset, and nothing reads it before that edge but the W stage's clock gate and the media bypass, whose loads are reset or unread until they load again. A probe outside the bench compared every output in every cycle for core resets at 24 phases, with MTM and MLW in flight in I1, and found the design and the mutant alike. The mutant shows only for a reset pulse shorter than one clock period with `scan_mode` high, which the interface rules out, and then only as the content of a media register, which the specification leaves undefined after a core reset. Two other behaviours were seen by the testbench and left as they are: the front end goes on refilling the I-cache after a halt, up to the two lines after the halted bundle, so IMISSES can rise while the core is halted; and the media registers are cleared by the core reset, where the specification leaves them undefined.
 
@@ -74,7 +76,7 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 
 ## Use
 
-The test command is `make check`. It runs the model tests, checks that the generated cases and the pin table match their generators, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage`, the filter throughput run, the integration check and parent trial on their faulty inputs, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database, and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement take about four hours (three and a half to the routed block on 8 threads, an hour for the ECO on 14), most of it detailed routing, and are not part of it.
+The test command is `make check`. It runs the model tests, checks that the generated cases and the pin table match their generators, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage`, the filter throughput run, the integration check and parent trial on their faulty inputs, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database, and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement are not part of it. On a machine of 15 cores they took, for release 1.1: clock tree 5 minutes, route 49 minutes (14 threads), ECO 63 minutes (14 threads), fill and GDS 3; sign-off's full run about an hour. Release 1.0's route stage took 111 minutes on 8 threads on such a machine and 4 hours 38 minutes on another of the same kind, so allow for that spread.
 
 | command | what it does |
 |---|---|

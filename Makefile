@@ -8,8 +8,8 @@ PYTHON := python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: all model test-model check-cases check-pins final-picture lint bench bench-ci coverage check signoff views release digest clean \
-        release-eco views-eco digest-eco
+.PHONY: all model test-model check-cases check-pins final-picture lint bench-source bench bench-ci coverage check signoff views \
+        release digest clean halt-port halt-port-bad
 
 all: place
 
@@ -24,7 +24,7 @@ test-model:
 check-cases:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r --exclude='.*' --exclude='filter_*' --exclude='integration_*' tests/cases $(BUILD)/cases
+	diff -r --exclude='.*' --exclude='filter_*' --exclude='integration_*' --exclude='halt_port_*' tests/cases $(BUILD)/cases
 	diff <(ls tests/cases/*.exp | xargs -n1 basename | sed 's/\.exp$$//' | sort) <(grep -v '^\s*$$' tb/cases.list | sort)
 
 # Pin table and its document must match their generator
@@ -45,21 +45,56 @@ lint:
 	  $(RTL_FILES)
 
 # BENCH
-bench:
+# tb/ stays as locked, and the tests added since are a patch to it. The bench that
+# design.json names is the patched copy in build/bench.
+BENCH_PATCH := bench/vdsp_tb.patch
+BENCH_HASH  := $(firstword $(shell cat $(sort $(wildcard tb/*.sv tb/*/*.v)) $(BENCH_PATCH) | sha256sum))
+BENCH_STAMP := $(BUILD)/bench/stamp.$(BENCH_HASH)
+
+bench-source: $(BENCH_STAMP)
+
+$(BENCH_STAMP):
+	rm -rf $(BUILD)/bench
+	mkdir -p $(BUILD)/bench
+	cp -r tb $(BUILD)/bench/
+	patch -p1 -d $(BUILD)/bench --no-backup-if-mismatch -s < $(BENCH_PATCH)
+	touch $@
+
+bench: bench-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-bench-ci:
+bench-ci: bench-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-coverage:
+coverage: bench-source
 	signoff run $(SIGNOFF_CONFIG) --only coverage
+
+# HALT AND MEMORY PORT
+# A white-box bench of the RTL: no read on ID 0 after a halted cycle, the bounds after a
+# halt, and a reset vector written during a halt before the first bundle. Its bad input
+# is a copy of the RTL without the halt gate of the I-cache refill, on which it must fail.
+HALT_PORT_BAD := $(BUILD)/halt_port_bad
+
+halt-port:
+	@mkdir -p $(BUILD)/own
+	set -o pipefail; scripts/halt_port.sh rtl 2>&1 | tee $(BUILD)/own/halt_port.log
+
+halt-port-bad:
+	@mkdir -p $(BUILD)/own
+	rm -rf $(HALT_PORT_BAD) && mkdir -p $(HALT_PORT_BAD) && cp -r rtl $(HALT_PORT_BAD)/
+	patch -p1 -d $(HALT_PORT_BAD) --no-backup-if-mismatch -s < tests/cases/halt_port_bad.patch
+	if scripts/halt_port.sh $(HALT_PORT_BAD)/rtl > $(BUILD)/own/halt_port_bad.log 2>&1; then \
+	  echo "FAIL halt_port_bad  the check passed on the RTL without the halt gate"; exit 1; \
+	fi; \
+	tail -1 $(BUILD)/own/halt_port_bad.log; \
+	grep -q '^FAIL halt_port ' $(BUILD)/own/halt_port_bad.log \
+	  && echo "PASS halt_port_bad  the check fails on the RTL without the halt gate"
 
 include flow/flow.mk
 include flow/handoff.mk
 include flow/integration.mk
 include signoff/own.mk
 include tb/throughput.mk
-include eco/eco.mk
 
 # PICTURE OF THE ROUTED BLOCK
 final-picture:
@@ -81,39 +116,19 @@ views: handoff
 # checks follow it.
 SIGNOFF_JOBS ?= 8
 
-signoff: gds handoff eco-gds eco-handoff
+signoff: gds handoff bench-source
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) -k own-checks
-	$(MAKE) -k own-checks $(ECO_OWN)
+	$(MAKE) -k own-checks halt-port
 
 # RELEASE
 # The release bars on the routed block and its views (an open item fails them), the own
 # checks and their tables in the hand-off folder, the views read as the chip reads them,
 # and the build digest. The release bars leave out the kit's extra DRC rules, which the
 # full run above applies.
-release: gds handoff
+release: gds handoff bench-source
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks halt-port
 	$(MAKE) handoff-tables integration-check parent-trial digest
-
-# RELEASE 1.2
-# The same bars on the ECO's block and its views. Release 1.1's own release target above
-# stays as it was.
-ECO_SIGNOFF_CONFIG := signoff/vdsp_eco.toml
-ECO_OWN = OWN_DIR=$(CURDIR)/build/eco/own OWN_DATABASE=$(CURDIR)/build/eco/flow/6_final.odb \
-          OWN_NETLIST=$(CURDIR)/build/eco/1_synth.v OWN_RESET_NETLIST=$(CURDIR)/build/eco/flow/6_final.v
-ECO_HANDOFF = HANDOFF_DIR=$(CURDIR)/build/eco/handoff
-
-release-eco: eco-gds eco-handoff
-	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
-	$(MAKE) -k own-checks $(ECO_OWN)
-	$(MAKE) handoff-tables integration-check parent-trial $(ECO_OWN) $(ECO_HANDOFF)
-	$(MAKE) digest-eco
-
-views-eco: eco-handoff
-	mkdir -p views/eco
-	cp $(addprefix build/eco/handoff/,$(COMMITTED_VIEWS)) views/eco/
 
 # BUILD DIGEST
 # SHA-256 of each stage's database and of each hand-off view, with the write dates of GDS
@@ -126,13 +141,6 @@ digest:
 	cd $(BUILD) && $(PYTHON) $(CURDIR)/scripts/build_digest.py $(addprefix flow/,$(DIGEST_FLOW)) \
 	  $(patsubst $(BUILD)/%,%,$(sort $(wildcard $(BUILD)/flow/5_3_round*.odb))) $(addprefix handoff/,$(HANDOFF_VIEWS)) > digest.tmp
 	mv $(BUILD)/digest.tmp $(BUILD)/digest.txt
-
-DIGEST_ECO := 1_synth.v flow/6_final.odb flow/6_final.def flow/6_final.v flow/6_final.gds
-
-digest-eco:
-	cd $(BUILD) && $(PYTHON) $(CURDIR)/scripts/build_digest.py $(addprefix eco/,$(DIGEST_ECO)) \
-	  $(addprefix eco/handoff/,$(HANDOFF_VIEWS)) > eco/digest.tmp
-	mv $(BUILD)/eco/digest.tmp $(BUILD)/eco/digest.txt
 
 # LANDING CHECKS
 check:

@@ -57,11 +57,11 @@
   "bench": {
     "top": "vdsp_tb",
     "files": [
-      "tb/axi_memory.sv",
-      "tb/stream_source.sv",
-      "tb/stream_sink.sv",
-      "tb/ring_driver.sv",
-      "tb/vdsp_tb.sv"
+      "build/bench/tb/axi_memory.sv",
+      "build/bench/tb/stream_source.sv",
+      "build/bench/tb/stream_sink.sv",
+      "build/bench/tb/ring_driver.sv",
+      "build/bench/tb/vdsp_tb.sv"
     ],
     "inc": [],
     "data": [

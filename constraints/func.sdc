@@ -53,10 +53,10 @@ set_output_delay {*}$ring -max 16.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # RESETS
-# Both resets are asynchronous and enter only through reset synchronizers. Each has a
-# zero input delay on its own clock, so that no input is left unclocked, and its wire is
-# bounded by one core period instead, which keeps the release within one cycle of every
-# first stage. Hold on an asynchronous input has no meaning.
+# Both reset pins are asynchronous and are sampled only as data by the first flops of
+# the reset synchronizers. Each has a zero input delay on its own clock, so that no input
+# is left unclocked, and its wire is bounded by one core period instead, which keeps each
+# edge within one cycle of every first stage. Hold on an asynchronous input has no meaning.
 set resets [get_ports {rst_n cfg_rst_n}]
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$ring 0.0 [get_ports cfg_rst_n]
@@ -72,6 +72,13 @@ set_max_delay 7.52 -ignore_clock_latency -from [get_clocks cfg_clk] -to $first_s
 set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
 set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk] -to $first_stages
 set_false_path -hold -from [get_clocks clk] -to $first_stages
+
+# The halt, resume, mode and reset vector bits of one CTRL or RESET_VECTOR write must
+# reach their first stages within half a core period of each other. Each bit can then
+# pass its synchronizer at most two cycles after another, the margin for which the core
+# keeps loading the mode after a halt.
+set ring_control [get_cells {u_ring.ctrl_halt* u_ring.ctrl_copy_back* u_ring.ctrl_resume* u_ring.ctrl_reset_vector*}]
+set_max_delay 3.76 -ignore_clock_latency -from $ring_control -to [get_pins {u_ring_sync.*stage1*/D}]
 
 # The ring reads the counter snapshot and the halt status straight from their clk holding
 # registers. It does so only after their acknowledge has passed a synchronizer, by which

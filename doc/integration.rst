@@ -83,12 +83,12 @@ Each clock pin drives one ``sg13g2_buf_4`` placed beside it, so the chip's tree 
 
 The port budgets count from the mean clock arrival at the block's registers. The chip must therefore balance its own sinks of each clock against the block's mean insertion delay, |clk_latency| for ``clk`` and |cfg_clk_latency| for ``cfg_clk``, and not against the clock pin.
 
-Both resets are active low and asynchronous. Each is asserted at once and released through a synchronizer in its own clock domain, so the chip may release them at any time. Each reset must be held low for at least three cycles of its clock. The edges at which transfers stop and start again are given in the VDSP core interface, section Resets. Note that the chip must reset the AXI slave port that faces this master with ``rst_n``, because the core does not wait for responses to requests that were in flight.
+Both resets are active low, and the chip may assert and release them at any time. Each pin is sampled as data by a three-flop synchronizer in every clock domain that it resets, so the block asserts and releases each reset on clock edges. Both clocks must therefore run while either reset is low, and each reset must be held low for at least three cycles of its clock. The edges at which transfers stop and start again are given in the VDSP core interface, section Resets. Note that the chip must reset the AXI slave port that faces this master with ``rst_n``, because the core does not wait for responses to requests that were in flight.
 
 Stopping the memory port clock
 ------------------------------
 
-From release 1.2 a halted core starts no I-cache refill, so the chip's power manager can stop the clock of the fabric port that faces this master while the core is halted. The port behaviour after a halt is given in the VDSP core interface, section AXI usage. The power manager can rely on the following.
+A halted core starts no I-cache refill, so the chip's power manager can stop the clock of the fabric port that faces this master while the core is halted. The port behaviour after a halt is given in the VDSP core interface, section AXI usage. The power manager can rely on the following.
 
 - After STATUS bit 0 reads 1, no read on ID 0 starts until the core is resumed or reset.
 - The bundles that issued before the halt still complete. They start at most three reads on ID 1 and four writes on ID 2, each one within 24 ``clk`` cycles of the halt or of the last cycle in which the port was busy, whichever is later. The port is therefore idle for good once STATUS bit 0 has read 1 and, counted from that read, no valid has been high and no accepted transaction has been unanswered for 24 consecutive ``clk`` cycles.
@@ -96,7 +96,7 @@ From release 1.2 a halted core starts no I-cache refill, so the chip's power man
 
 STATUS bit 0 and an answered fabric alone are not enough. A write-through store or a load miss of a bundle that issued before the halt can start after both, because a refill on ID 1 waits for every earlier write response.
 
-The port clock must run again before the core is resumed (CTRL bit 0 written 0 or bit 2 written 1), before a core reset or a ring reset, and whenever STATUS bit 0 falls without a resume from the power manager. A ring reset ends a ring halt, and the front end then fetches at once. Release 1.1 does not fit this scheme, because its front end goes on refilling after a halt.
+The port clock must run again before the core is resumed (CTRL bit 0 written 0 or bit 2 written 1), before a core reset or a ring reset, and whenever STATUS bit 0 falls without a resume from the power manager. A ring reset ends a ring halt, and the front end then fetches at once.
 
 Port timing
 -----------

@@ -6,7 +6,7 @@ The ``vdsp`` block has two clock domains. The core domain on ``clk`` holds the w
 Ports
 -----
 
-The reset column gives an output's value while its domain is in reset. "any" means the value has no meaning while the matching valid is low.
+The reset column gives an output's value while its domain is in reset. "any" means the value has no meaning while the matching valid is low. A value at edge k is the one sampled at that rising edge.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +394,7 @@ The chip resets the AXI fabric port of this master with ``rst_n``. The slave mus
 Ring reset
 ~~~~~~~~~~
 
-Let edge 1 be the first rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is low. ``ring_out_valid`` is low from edge 3, and bytes sampled from edge 3 on are dropped. After edge 3 the ring registers, the snapshot and halt-status holding registers and the snapshot toggles are at their reset values. A frame that is cut by the reset has no effect.
+Let edge 1 be the first rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is low. ``ring_out_valid`` is low from edge 3, so bytes sampled from edge 1 on are not forwarded, and bytes sampled from edge 3 on are dropped. After edge 3 the ring registers, the snapshot and halt-status holding registers and the snapshot toggles are at their reset values. A frame that is cut by the reset has no effect. A resume by CTRL bit 2 whose byte 5 is sampled less than three ``cfg_clk`` cycles before edge 1 may be lost, because the reset clears both ends of the resume toggle.
 
 Let edge R be the first rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is high again. Bytes sampled up to edge R+2 are dropped. The first byte sampled at edge R+3 or later with ``ring_in_valid`` high is taken as byte 0 of a frame, so a frame that starts at edge R+3 is handled normally. The ring master must keep ``ring_in_valid`` low through edge R+2, or the tail of a frame cut by the reset is read as a new frame.
 
@@ -464,7 +464,7 @@ Let cycle H be the cycle in which a halt is taken (the core is halted from cycle
      - four writes (write-through) or three (copy-back)
      - the queued write-through stores, or the write-backs of those bundles' misses and DCWBI
 
-Responses to transactions started earlier arrive as usual. No bound in cycles holds for the last of them, since each waits for the slave. Each starts within 24 ``clk`` cycles of cycle H or of the last cycle in which the port was busy (any valid high or any transaction outstanding), whichever is later. A port that has been idle for 24 cycles from cycle H on therefore stays idle until the core is resumed or reset. A refill request withdrawn at the halt may have cleared the valid bit of its victim way, so the halt can cost one I-cache line. Release 1.1 refilled up to two more lines on ID 0 after a halt.
+Responses to transactions started earlier arrive as usual. No bound in cycles holds for the last of them, since each waits for the slave. Each starts within 24 ``clk`` cycles of cycle H or of the last cycle in which the port was busy (any valid high or any transaction outstanding), whichever is later. A port that has been idle for 24 cycles from cycle H on therefore stays idle until the core is resumed or reset. A refill request withdrawn at the halt may have cleared the valid bit of its victim way, so the halt can cost one I-cache line.
 
 Stream
 ------
@@ -481,7 +481,7 @@ Stream out
 
 SPUSH places ``{m[mb], m[ma]}`` (m[ma] in bits 31:0) in a two-word buffer. ``stream_out_valid`` is high while the buffer holds a word, and the oldest word stays on ``stream_out_data`` until it is taken. Words leave in the order they were pushed. At full, D holds a SPUSH until a word has been taken. A word taken and a SPUSH in the same cycle both take effect. While the core is halted the buffer still drains.
 
-A SPOP or SPUSH whose predicate is false changes nothing, but it may still wait at empty or full like a true one. Tests must not rely on it passing an empty or full buffer.
+A SPOP or SPUSH in every bundle moves two words in three cycles. A SPOP or SPUSH whose predicate is false changes nothing, but it may still wait at empty or full like a true one. Tests must not rely on it passing an empty or full buffer.
 
 Configuration ring
 ------------------
@@ -489,7 +489,7 @@ Configuration ring
 Frames
 ~~~~~~
 
-The ring is a byte-wide loop through the chip's blocks. A frame is six bytes with ``ring_in_valid`` high on consecutive ``cfg_clk`` cycles. A cycle with ``ring_in_valid`` low restarts framing, so a frame cut short has no effect. The byte after byte 5 of a frame is byte 0 of the next, so frames may follow each other directly.
+The ring is a byte-wide loop through the chip's blocks. A frame is six bytes with ``ring_in_valid`` high on consecutive ``cfg_clk`` cycles. A cycle with ``ring_in_valid`` low restarts framing, so a frame cut short has no effect. Its bytes up to the cut are forwarded as in a whole frame. The byte after byte 5 of a frame is byte 0 of the next, so frames may follow each other directly.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +650,7 @@ Bits 0, 8, 9 and 11 follow the core through synchronizers and show a change with
 Counters and snapshots
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The counters are 32 bits, wrap, and are reset by the core reset. They cannot be read directly. A write to SNAPSHOT clears STATUS bit 10, copies every counter into its holding register in one ``clk`` cycle, and sets bit 10 again. Counter registers must be read only while bit 10 is 1. A SNAPSHOT write while bit 10 is 0 is ignored.
+The counters are 32 bits, wrap, and are reset by the core reset. They cannot be read directly. A write to SNAPSHOT clears STATUS bit 10 and, within four ``clk`` cycles of the write, copies every counter into its holding register in one ``clk`` cycle. Bit 10 is then set again. Counter registers must be read only while bit 10 is 1. A SNAPSHOT write while bit 10 is 0 is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -674,9 +674,9 @@ The counters are 32 bits, wrap, and are reset by the core reset. They cannot be 
 Halt and resume
 ~~~~~~~~~~~~~~~
 
-A write of CTRL bit 0 = 1 reaches the core through a synchronizer, so the bundle at which the core stops is not fixed relative to the frame. HALT_ADDR gives it. A write of bit 0 = 0 resumes at that bundle. A write of bit 2 = 1 resumes a HALT_OP halt at the bundle after the HALT. If bit 0 is 1 at that time, the core stops again at the next bundle boundary with cause RING. A resume is ignored while the core runs and after ILLEGAL or a fault, which only a core reset clears. With bit 0 = 1 during a core reset the core stops before its first bundle, with cause RING and HALT_ADDR equal to the reset vector.
+A write of CTRL bit 0 = 1 reaches the core through a synchronizer, so the bundle at which the core stops is not fixed relative to the frame. HALT_ADDR gives it. A write of bit 0 = 0 resumes at that bundle. A write of bit 2 = 1 resumes a HALT_OP halt at the bundle after the HALT. If bit 0 is 1 at that time, the core stops again at the next bundle boundary with cause RING, before any bundle issues, so HALT_ADDR is the bundle after the HALT. A resume is ignored while the core runs and after ILLEGAL or a fault, which only a core reset clears. With bit 0 = 1 during a core reset the core stops before its first bundle, with cause RING and HALT_ADDR equal to the reset vector.
 
-A write of RESET_VECTOR that ends before ``rst_n`` is released is used at the next start. A later write, during a halt before the first bundle too, waits for the next core reset. A write of CTRL bit 1 takes effect if it ends before ``rst_n`` is released, or while the core is halted and before it resumes.
+A write of RESET_VECTOR or of CTRL bit 1 must not end in the two ``cfg_clk`` cycles before ``rst_n`` is released. One that ends earlier is used at the next start, and a later one, during a halt before the first bundle too, waits for the next core reset. A write of CTRL bit 1 also takes effect while the core is halted, including the write that resumes it.
 
 While the core is halted it starts no I-cache refill, so no read on ID 0 starts later than the first cycle after the halt is taken. What the AXI port can still show after a halt is given in section AXI usage, and what a power manager can rely on in the integration notes.
 

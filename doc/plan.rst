@@ -75,7 +75,7 @@ Registers
 Operation word
 ~~~~~~~~~~~~~~
 
-Every operation is 32 bits. Bit 31 (``E``) ends the bundle and bits 30:28 (``P``) name the predicate. An operation whose predicate is 0 changes nothing: no register, predicate, accumulator, memory, stream, loop or halt effect, and no fault.
+Every operation is 32 bits. Bit 31 (``E``) ends the bundle and bits 30:28 (``P``) name the predicate. An operation whose predicate is 0 changes nothing. It has no register, predicate, accumulator, memory, stream, loop or halt effect and no fault, and a memory operation makes no cache access.
 
 If bits 27:26 are ``2'b11`` the operation is in U format. Otherwise the opcode is bits 27:22 (0x00 to 0x2F) and the operands sit in bits 21:0. Immediates are sign-extended, and bits that a format does not use are ignored.
 
@@ -564,7 +564,7 @@ A bundle issues when it enters E1. Every register result is written in W, and re
      - 4
    * - taken branch, JAL, JALR or LOOP to the target bundle
      - E1
-     - 6 (five lost cycles)
+     - 6 (five lost cycles), 7 when the target bundle runs into the next line. LOOP targets start a line and keep 6.
 
 The integer pipes apply the zero a operand of LUI and AUIPC and every immediate b operand in D, so an E1 operand passes only the bypass select. A PCMP result is registered in its pipe at the end of E1, and the predicate file takes it one cycle later. Until then every predicate read sees the registered result over the file, I1 over I0, so the issue distance stays 1.
 
@@ -691,14 +691,14 @@ Faults and halt
      - the next bundle
      - issue stops at a bundle boundary
 
-After any halt no new bundle issues, and the older bundles already issued complete. A HALT_OP halt ends with a ring resume, and a ring halt ends when CTRL bit 0 is written to 0. After ILLEGAL and the three faults only a core reset restarts the core. Between bundles the oldest cause wins. Within one bundle FETCH_FAULT comes before ILLEGAL, and ILLEGAL before LOAD_FAULT and STORE_FAULT.
+After any halt no new bundle issues, and the older bundles already issued complete. A HALT_OP halt ends with a ring resume, and a ring halt ends when CTRL bit 0 is written to 0. After ILLEGAL and the three faults only a core reset restarts the core. Between bundles the oldest cause wins. Within one bundle FETCH_FAULT comes before ILLEGAL, ILLEGAL before LOAD_FAULT and STORE_FAULT, and each of these before HALT_OP.
 
 A ring halt that is requested after a core reset before the first bundle has reached D stops the core at once, with cause RING and the reset vector as its address. With CTRL bit 0 = 1 through the core reset this is the first cycle after the core logic leaves reset, and the tag sweep still runs. A RESET_VECTOR write made during such a halt is not used until the next core reset. If the first refill after the reset is already on its way when the ring halt comes, that refill completes, and its first bundle also halts in D in the usual way, at the same address.
 
 Port activity after a halt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 starts no I-cache refill while the core is halted, whatever the cause. A line that misses in F2 while the core is halted stays in P, as after any miss, and is fetched again after the resume, when its refill goes out as usual. A refill request that the AXI master has not taken when the halt is taken is withdrawn in the first halted cycle, and its line is fetched again after the resume in the same way. IMISSES counts a refill when the master takes it.
+The core starts no I-cache refill while it is halted, whatever the cause. A line that misses in F2 while the core is halted stays in P, as after any miss, and is fetched again after the resume, when its refill goes out as usual. A refill request that the AXI master has not taken when the halt is taken is withdrawn in the first halted cycle, and its line is fetched again after the resume in the same way. IMISSES counts a refill when the master takes it.
 
 Let cycle H be the cycle in which the halt is taken, so that the core is halted from cycle H + 1. From cycle H + 1 on, until a resume, a core reset or a ring reset, the AXI port shows only these transactions.
 
@@ -707,8 +707,6 @@ Let cycle H be the cycle in which the halt is taken, so that the core is halted 
 - The responses of transactions that started before cycle H + 1.
 
 No bound in cycles holds for the last of them, because each D-side transaction waits for the slave. The core starts each within 24 cycles of cycle H or of the last cycle with a valid high or a transaction outstanding, whichever is later (see the interface document, section AXI usage). IMISSES does not change from cycle H + 2 on.
-
-Release 1.1 went on fetching after a halt. It refilled up to two lines after the halted bundle, and with CTRL bit 0 held through a core reset it refilled the reset vector's line before it halted in D.
 
 One case is not precise. An excepting load whose refill answers with an error is found in W after the miss stall, when the two bundles behind it have already passed E1. Their register, predicate and memory effects are suppressed, but a SPOP or SPUSH among them has already taken effect. Accumulators written in this window are not visible, since only a core reset restarts the core and register contents are not defined after it.
 
@@ -732,12 +730,12 @@ Clocks
      - 40 ns
      - configuration ring, asynchronous to ``clk``
 
-The ring crosses into the core through a halt request (two-flop synchronizer), a resume pulse and a counter snapshot request and acknowledge (toggle synchronizers), and the reset vector and cache mode, which the core samples only while it is in reset or halted. The snapshot and halt-status holding registers, the core's acknowledge toggle and its request synchronizer are clocked by ``clk`` but reset by ``cfg_rst_n``, through a reset synchronizer in the ``clk`` domain. A core reset alone therefore leaves what the ring reads untouched, and a ring reset clears both toggles together.
+The ring crosses into the core through a halt request (two-flop synchronizer), a resume pulse and a counter snapshot request and acknowledge (toggle synchronizers), and the reset vector and cache mode. The core samples the reset vector only while it is in reset, and the cache mode also while it is halted and for two cycles after the halt ends, since the mode of a write that resumes the core can pass its synchronizer up to two cycles after the halt bit. The snapshot and halt-status holding registers, the core's acknowledge toggle and its request synchronizer are clocked by ``clk`` but reset by ``cfg_rst_n``, through a reset synchronizer in the ``clk`` domain. A core reset alone therefore leaves what the ring reads untouched, and a ring reset clears both toggles together.
 
 Resets
 ~~~~~~
 
-``rst_n`` resets the core domain and ``cfg_rst_n`` the ring domain. Each passes a three-flop synchronizer (``vdsp_reset_sync``) in its own domain with no asynchronous clear, so the reset is asserted and released on clock edges. Each clock must run while its reset is low, and ``clk`` must also run during a ring reset, because the holding registers reset through a synchronizer in the ``clk`` domain. The second flop forces the port handshake registers low and the third resets the rest of the logic one cycle later. Port handshakes therefore fall a cycle before the logic behind them resets, and no port accepts a transfer while that logic is in reset. Asynchronous assertion would drop the handshakes in mid-cycle, and a neighbour that is not reset could then capture half a transfer. The exact edges are given in the interface document, section Resets.
+``rst_n`` resets the core domain and ``cfg_rst_n`` the ring domain. ``rst_n`` passes a three-flop synchronizer in ``clk`` (``vdsp_core_reset``), and ``cfg_rst_n`` one in ``cfg_clk`` (``vdsp_core_reset``) and one in ``clk`` (``vdsp_reset_sync``) for the ring's registers in that domain. Each samples its pin as data and has no asynchronous clear, so every reset is asserted and released on clock edges. Each clock must run while its reset is low, and ``clk`` must also run during a ring reset, because the holding registers reset through a synchronizer in the ``clk`` domain. The second flop forces the port handshake registers low and the third resets the rest of the logic one cycle later. Port handshakes therefore fall a cycle before the logic behind them resets, and no port accepts a transfer while that logic is in reset. Asynchronous assertion would drop the handshakes in mid-cycle, and a neighbour that is not reset could then capture half a transfer. The exact edges are given in the interface document, section Resets.
 
 A core reset alone has these effects.
 
@@ -1001,4 +999,4 @@ Sustained workload
 
 On cache hits the core must sustain one full bundle per cycle, four 16-bit multiply-accumulates. The workload is a hardware loop of full bundles, each with an MLW that hits, one integer operation and two MACs, one on an accumulator of each media pipe. Such a bundle reads four media registers and has one integer-class media writer, so it is legal.
 
-The figure ``macs_per_kcycle`` is ``floor(1000 * dMACS / dCYCLES)``, taken from two snapshots of the core's event counters read over the ring (registers MACS and CYCLES of the interface document). Both snapshots are taken while the loop runs from a warm cache, at least 256 cycles apart, with at least one wrap of the loop between them. The target is 4000, which allows no lost cycle in the window. The testbench prints ``FIGURE macs_per_kcycle N``, and the activity of this run gives the power figure. The run has not been made yet.
+The figure ``macs_per_kcycle`` is ``floor(1000 * dMACS / dCYCLES)``, taken from two snapshots of the core's event counters read over the ring (registers MACS and CYCLES of the interface document). Both snapshots are taken while the loop runs from a warm cache, at least 256 cycles apart, with at least one wrap of the loop between them. The target is 4000, which allows no lost cycle in the window. The testbench prints ``FIGURE macs_per_kcycle N``, and the activity of this run gives the power figure.

@@ -5,10 +5,7 @@ module vdsp #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_clk,
-  // The ring reset pin feeds a data synchronizer in cfg_clk and an asynchronous one in clk
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        cfg_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_mode,
   // Scan inputs are connected when the chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
@@ -176,6 +173,10 @@ module vdsp #(
   logic         ring_halt;
   logic         ring_resume;
   logic         core_halted;
+  logic         start_halted;
+  logic         core_stopped;
+  logic [3:0]   stop_cause;
+  logic [31:0]  stop_addr;
   logic [3:0]   halt_cause;
   logic [31:0]  halt_addr;
   logic         halt_event;
@@ -191,6 +192,7 @@ module vdsp #(
     .scan_mode        (scan_mode),
     .reset_vector     (reset_vector),
     .dcache_ready     (dcache_ready),
+    .halted           (core_stopped),
     .fb_count         (fb_count),
     .fb_ops           (fb_ops),
     .fb_addr          (fb_addr),
@@ -269,6 +271,7 @@ module vdsp #(
     .ring_halt        (ring_halt),
     .ring_resume      (ring_resume),
     .core_halted      (core_halted),
+    .start_halted     (start_halted),
     .halt_cause       (halt_cause),
     .halt_addr        (halt_addr),
     .halt_event       (halt_event),
@@ -452,7 +455,7 @@ module vdsp #(
     .clk               (clk),
     .ring_rst_n        (ring_rst_clk_n),
     .core_running      (core_port_enable),
-    .core_halted       (core_halted),
+    .core_halted       (core_stopped),
     .ctrl_halt         (ctrl_halt),
     .ctrl_copy_back    (ctrl_copy_back),
     .ctrl_resume       (ctrl_resume),
@@ -462,6 +465,13 @@ module vdsp #(
     .cfg_copy_back     (cfg_copy_back),
     .reset_vector      (reset_vector)
   );
+
+  // HALT STATUS
+  // A halt taken before the first bundle reads as a ring halt at the reset vector, until a
+  // bundle that was already on its way halts in D
+  assign core_stopped = core_halted || start_halted;
+  assign stop_cause   = start_halted && !core_halted ? vdsp_exec_pkg::CAUSE_RING : halt_cause;
+  assign stop_addr    = start_halted && !core_halted ? reset_vector : halt_addr;
 
   // COUNTERS AND HALT STATUS
   vdsp_counters u_counters (
@@ -481,9 +491,9 @@ module vdsp #(
     .hold_imisses     (hold_imisses),
     .hold_dmisses     (hold_dmisses),
     .hold_stalls      (hold_stalls),
-    .core_halted      (core_halted),
-    .halt_cause       (halt_cause),
-    .halt_addr        (halt_addr),
+    .core_halted      (core_stopped),
+    .halt_cause       (stop_cause),
+    .halt_addr        (stop_addr),
     .halt_event       (halt_event),
     .status_ack       (status_ack),
     .status_request   (status_request),

@@ -172,6 +172,7 @@ module vdsp_decode
   input  logic              ring_halt,
   input  logic              ring_resume,
   output logic              core_halted,
+  output logic              start_halted,    // ring halt taken before the first bundle
   output logic [3:0]        halt_cause,
   output logic [31:0]       halt_addr,
   output logic              halt_event,
@@ -940,5 +941,22 @@ module vdsp_decode
   end
 
   assign core_halted = halted;
+
+  // START HALT
+  // A ring halt held through the core reset stops the core before its first bundle reaches
+  // D, so the front end starts no refill for it. A bundle that still arrives, from a refill
+  // already sent, halts in D as usual.
+  logic start_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b1;
+      start_halted  <= 1'b0;
+    end else begin
+      if (d_valid)
+        start_pending <= 1'b0;
+      start_halted <= ring_halt && (start_halted || (start_pending && !d_valid));
+    end
+  end
 
 endmodule

@@ -5,6 +5,7 @@ module vdsp_fetch (
   input  logic         scan_mode,
   input  logic [31:0]  reset_vector,
   input  logic         dcache_ready,
+  input  logic         halted,         // no refill starts while the core is halted
 
   // FETCH BUFFER
   output logic [3:0]   fb_count,
@@ -104,12 +105,19 @@ module vdsp_fetch (
   logic [31:0] loop_remaining;    // 0 while no loop is active
   logic [2:0]  loop_seq;
   logic        refill_wait;
+  logic        refill_held;       // a miss found while halted waits for the resume
   logic        icinv_wait;
   logic        drop_q;            // the F2 line did not fit the buffer last cycle
   logic [27:0] drop_line;
   logic [1:0]  drop_offset;
   logic        drop_wrapped;
+  logic        drop_last;
   logic [2:0]  drop_seq;
+  logic        resume_valid;
+  logic [27:0] resume_line;
+  logic [1:0]  resume_offset;
+  logic        resume_wrapped;
+  logic [2:0]  resume_seq;
 
   // F1 and F2
   logic        f1_valid;
@@ -297,29 +305,88 @@ module vdsp_fetch (
   end
 
   // P ISSUE
-  // P waits while the buffer and the lines in flight exceed what align can take in the
-  // next three cycles, judged from the last take, so a slow consumer does not keep
-  // dropping lines. After a redirect the full rate is assumed, and an empty buffer keeps
-  // the last estimate.
+  // P waits while the buffer and the lines in flight exceed what fits once D has taken its
+  // bundles of the next three cycles. Bundles whose end is in the buffer count with their
+  // size, the others with that of the last bundle seen, or at least two operations. After a
+  // cycle in which D held its bundle, nothing is counted, so a slow consumer does not keep
+  // dropping lines.
   logic        issue;
   logic        throttle;
-  logic [2:0]  expected_take;
+  logic [2:0]  last_size;         // operations of the last bundle offered, 4 after a redirect
+  logic        held;              // D held the offered bundle last cycle
+  logic [3:0]  take_estimate;
   logic [4:0]  committed;
-  logic [4:0]  take_limit;
+  logic [7:0]  end_bits;
   logic [7:0]  read_set;
   logic        icache_ready;
   logic        f2_hit;
   logic        f2_fault;
   logic [127:0] f2_ops;
   logic        refill_done;
+  logic        refill_withdrawn;
+  logic        iread_request;
 
-  assign committed  = {1'b0, fb_count} + (f1_valid ? 5'd4 : 5'd0) + (f2_valid ? 5'd4 : 5'd0);
-  assign take_limit = 5'd4 + {2'b00, expected_take} + {1'b0, expected_take, 1'b0};
-  assign throttle   = committed > take_limit;
-  // The buffer and lines in flight are dropped with a redirect, so the target is never throttled
-  assign issue      = started && !refill_wait && !icinv_wait
-                   && (redirect_q ? !redirect_next_q : !drop_q && !throttle);
-  assign read_set = redirect_q ? redirect_addr_q[9:2] : p_line[7:0];
+  // Sum of the bundle sizes that D takes in this cycle and the next two, if it holds none
+  function automatic logic [3:0] estimate_takes(logic [3:0] offer, logic [7:0] ends, logic [3:0] count,
+                                                logic [2:0] last);
+    logic [11:0] end_at;
+    logic [3:0]  total;
+    logic [3:0]  start;
+    logic [2:0]  guess;
+    logic [2:0]  size;
+    logic [3:0]  visible;
+    logic        found;
+    logic        beyond;
+    end_at = {4'd0, ends};
+    total  = offer;
+    start  = offer;
+    guess  = offer != 4'd0 ? offer[2:0] : last;
+    beyond = 1'b0;
+    for (int bundle = 0; bundle < 2; bundle++) begin
+      found = 1'b0;
+      size  = 3'd0;
+      if (!beyond) begin
+        for (int word = 3; word >= 0; word--) begin
+          if (start + 4'(word) < count && end_at[start + 4'(word)]) begin
+            found = 1'b1;
+            size  = 3'(word + 1);
+          end
+        end
+      end
+      if (!found) begin
+        visible = !beyond && count > start ? count - start : 4'd0;
+        if (visible != 4'd0)
+          size = visible >= 4'd3 ? 3'd4 : 3'(visible + 4'd1);
+        else
+          size = 3'd2;
+        if (size < guess)
+          size = guess;
+        beyond = 1'b1;
+      end
+      total = total + {1'b0, size};
+      start = start + {1'b0, size};
+      guess = size;
+    end
+    return total;
+  endfunction
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++)
+      end_bits[slot] = fb_ops[32 * slot + 31];
+  end
+
+  assign take_estimate = estimate_takes(al_offer, end_bits, fb_count, last_size);
+  assign committed     = {1'b0, fb_count} + (f1_valid ? 5'd4 : 5'd0) + (f2_valid ? 5'd4 : 5'd0);
+  assign throttle      = held ? committed > 5'd4 : committed > 5'd4 + {1'b0, take_estimate};
+
+  // The buffer and lines in flight are dropped with a redirect, so the target is never
+  // throttled. A dropped line is fetched again in the next cycle, unless D holds its bundle.
+  logic        refetch;
+
+  assign refetch = drop_q && !redirect_q && !held && started && !refill_wait && !icinv_wait;
+  assign issue   = started && !refill_wait && !icinv_wait
+                && (redirect_q ? !redirect_next_q : refetch || !drop_q && !throttle);
+  assign read_set = redirect_q ? redirect_addr_q[9:2] : drop_q ? drop_line[7:0] : p_line[7:0];
 
   // F2 DELIVERY
   // A line that does not fit the buffer is dropped and fetched again one cycle later. The
@@ -327,7 +394,6 @@ module vdsp_fetch (
   // the macro address.
   // Each outcome of the take is formed from registers, and the late load from D only
   // chooses between them.
-  logic [2:0]  take;
   logic [3:0]  remain_kept;
   logic [3:0]  remain_taken;
   logic [2:0]  line_ops;
@@ -339,7 +405,6 @@ module vdsp_fetch (
   logic        f2_drop;
   logic        refill_start;
 
-  assign take         = al_load ? al_offer[2:0] : 3'd0;
   assign remain_kept  = fb_count;
   assign remain_taken = fb_count - al_offer;
   assign line_ops     = 3'd4 - {1'b0, f2_offset};
@@ -349,13 +414,15 @@ module vdsp_fetch (
   assign write_taken  = f2_deliver && ({1'b0, remain_taken} + {2'b00, line_ops} <= 5'd8);
   assign f2_write     = al_load ? write_taken : write_kept;
   assign f2_drop      = f2_deliver && !f2_write;
-  assign refill_start = f2_miss;
+  // A miss while the core is halted starts no refill. P keeps the line and fetches it again
+  // after the resume, so the master sends no read on ID 0 while the core is halted.
+  assign refill_start = f2_miss && !halted;
 
   // A line fetched again restores the count of its own loop pass
   logic [2:0]  restore_distance;
   logic [31:0] restore_remaining;
 
-  assign restore_distance = loop_seq - (f2_miss ? f2_seq : drop_seq);
+  assign restore_distance = loop_seq - (f2_miss ? f2_seq : refetch ? resume_seq : drop_seq);
 
   vdsp_prefix_adder #(.WIDTH(32)) u_restore (
     .a        (loop_remaining),
@@ -373,15 +440,18 @@ module vdsp_fetch (
       loop_remaining <= 32'd0;
       loop_seq       <= 3'd0;
       refill_wait    <= 1'b0;
+      refill_held    <= 1'b0;
       icinv_wait     <= 1'b0;
       ev_imiss       <= 1'b0;
-      expected_take  <= 3'd4;
+      last_size      <= 3'd4;
+      held           <= 1'b0;
     end else begin
-      ev_imiss      <= refill_start;
+      ev_imiss      <= iread_valid && iread_ready;
+      held          <= al_offer != 4'd0 && !al_load;
       if (redirect_q)
-        expected_take <= 3'd4;
-      else if (fb_count != 4'd0)
-        expected_take <= take;
+        last_size <= 3'd4;
+      else if (al_offer != 4'd0)
+        last_size <= al_offer[2:0];
 
       if (!started && icache_ready && dcache_ready) begin
         started  <= 1'b1;
@@ -389,10 +459,17 @@ module vdsp_fetch (
         p_offset <= reset_vector[3:2];
       end
 
-      if (refill_start)
+      if (f2_miss)
         refill_wait <= 1'b1;
-      else if (refill_done)
+      else if (refill_done || (refill_held && !halted))
         refill_wait <= 1'b0;
+
+      if (f2_miss)
+        refill_held <= halted;
+      else if (refill_withdrawn)
+        refill_held <= 1'b1;
+      else if (!halted)
+        refill_held <= 1'b0;
 
       if (icinv_start)
         icinv_wait <= 1'b1;
@@ -405,6 +482,14 @@ module vdsp_fetch (
         p_wrapped      <= f2_wrapped;
         loop_remaining <= restore_remaining;
         loop_seq       <= f2_seq;
+      end else if (refetch) begin
+        if (resume_valid) begin
+          p_line         <= resume_line;
+          p_offset       <= resume_offset;
+          p_wrapped      <= resume_wrapped;
+          loop_remaining <= restore_remaining;
+          loop_seq       <= resume_seq;
+        end
       end else if (drop_q && !redirect_q) begin
         p_line         <= drop_line;
         p_offset       <= drop_offset;
@@ -427,19 +512,34 @@ module vdsp_fetch (
     end
   end
 
+  // The line after the dropped one, where P goes on once it has fetched the dropped line
+  // again: the F1 line, else the line P fetched in the same cycle. With neither, P already
+  // stands there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_q       <= 1'b0;
-      drop_line    <= 28'd0;
-      drop_offset  <= 2'd0;
-      drop_wrapped <= 1'b0;
-      drop_seq     <= 3'd0;
+      drop_q         <= 1'b0;
+      drop_line      <= 28'd0;
+      drop_offset    <= 2'd0;
+      drop_wrapped   <= 1'b0;
+      drop_last      <= 1'b0;
+      drop_seq       <= 3'd0;
+      resume_valid   <= 1'b0;
+      resume_line    <= 28'd0;
+      resume_offset  <= 2'd0;
+      resume_wrapped <= 1'b0;
+      resume_seq     <= 3'd0;
     end else begin
-      drop_q       <= f2_drop;
-      drop_line    <= f2_line;
-      drop_offset  <= f2_offset;
-      drop_wrapped <= f2_wrapped;
-      drop_seq     <= f2_seq;
+      drop_q         <= f2_drop;
+      drop_line      <= f2_line;
+      drop_offset    <= f2_offset;
+      drop_wrapped   <= f2_wrapped;
+      drop_last      <= f2_last;
+      drop_seq       <= f2_seq;
+      resume_valid   <= f1_valid || issue;
+      resume_line    <= f1_valid ? f1_line : cand_line;
+      resume_offset  <= f1_valid ? f1_offset : cand_offset;
+      resume_wrapped <= f1_valid ? f1_wrapped : cand_wrapped;
+      resume_seq     <= f1_valid ? f1_seq : cand_seq;
     end
   end
 
@@ -460,11 +560,11 @@ module vdsp_fetch (
       f2_seq     <= 3'd0;
     end else begin
       f1_valid   <= issue && !f2_miss && !f2_drop;
-      f1_line    <= cand_line;
-      f1_offset  <= cand_offset;
-      f1_wrapped <= cand_wrapped;
-      f1_last    <= cand_at_end;
-      f1_seq     <= cand_seq;
+      f1_line    <= refetch ? drop_line : cand_line;
+      f1_offset  <= refetch ? drop_offset : cand_offset;
+      f1_wrapped <= refetch ? drop_wrapped : cand_wrapped;
+      f1_last    <= refetch ? drop_last : cand_at_end;
+      f1_seq     <= refetch ? drop_seq : cand_seq;
       f2_valid   <= f1_valid && !redirect_q && !f2_miss && !f2_drop;
       f2_line    <= f1_line;
       f2_offset  <= f1_offset;
@@ -487,12 +587,14 @@ module vdsp_fetch (
     .f2_fault    (f2_fault),
     .f2_ops      (f2_ops),
     .refill_start(refill_start),
+    .halted      (halted),
     .refill_done (refill_done),
+    .refill_withdrawn(refill_withdrawn),
     .ready       (icache_ready),
     .icinv_req   (icinv_req),
     .icinv_set   (icinv_set),
     .icinv_ack   (icinv_ack),
-    .iread_valid (iread_valid),
+    .iread_valid (iread_request),
     .iread_addr  (iread_addr),
     .iread_ready (iread_ready),
     .rsp_valid   (rsp_valid),
@@ -501,6 +603,9 @@ module vdsp_fetch (
     .rsp_error   (rsp_error),
     .rsp_last    (rsp_last)
   );
+
+  // The master sees no refill request while the core is halted
+  assign iread_valid = iread_request && !halted;
 
   // FETCH BUFFER
   // An operation flagged as jump is the first of a line fetched by a loop wrap, so its

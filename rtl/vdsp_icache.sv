@@ -15,7 +15,9 @@ module vdsp_icache (
 
   // REFILL
   input  logic         refill_start,   // in the F2 cycle of the miss
+  input  logic         halted,
   output logic         refill_done,
+  output logic         refill_withdrawn,
   output logic         ready,          // tag sweep finished
 
   // INVALIDATE
@@ -313,11 +315,20 @@ module vdsp_icache (
 
         default: state <= IDLE;
       endcase
+
+      // A request that the master has not taken when the core halts is withdrawn, so no
+      // read on ID 0 starts while the core is halted. Fetch asks for the line again after
+      // the resume.
+      if (refill_withdrawn) begin
+        state       <= IDLE;
+        iread_valid <= 1'b0;
+      end
     end
   end
 
   // Fetch may read again in the cycle after the last beat is written
   assign refill_done = fill_last;
+  assign refill_withdrawn = iread_valid && halted;
   assign iread_addr  = {refill_line, 4'b0000};
   assign ready      = state != SWEEP;
 

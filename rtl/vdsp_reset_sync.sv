@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges.
+// Reset synchronizer that samples the reset pin as data, so both edges act on clock edges.
 module vdsp_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -8,18 +8,16 @@ module vdsp_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage3;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The clock must run while the reset is asserted
+  always_ff @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
+    stage3 <= stage2;
   end
 
   // Scan shift and capture drive the reset straight from the pin
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  assign rst_out_n = scan_mode ? rst_in_n : stage3;
 
 endmodule

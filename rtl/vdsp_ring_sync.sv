@@ -45,12 +45,28 @@ module vdsp_ring_sync (
 
   // No reset here on purpose. The core reads these while it runs, and a ring reset alone
   // must not change them then. They load on every cycle of a core reset, so they are
-  // known before the core leaves it.
+  // known before the core leaves it. The reset vector loads only then, because fetch may
+  // still start from it while the core is halted before its first bundle.
+  // The mode written with a resume can pass its synchronizer up to two cycles after the
+  // halt bit, so it goes on loading for two cycles after a halt ends. The first store of
+  // the resumed code reaches E3 later than that.
+  logic [1:0] mode_settle;
+
   always_ff @(posedge clk) begin
-    if (!core_running | core_halted) begin
-      cfg_copy_back      <= config_synced[30];
+    if (!core_running | core_halted)
+      mode_settle <= 2'd2;
+    else if (mode_settle != 2'd0)
+      mode_settle <= mode_settle - 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_running | core_halted | mode_settle != 2'd0)
+      cfg_copy_back <= config_synced[30];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_running)
       reset_vector[31:2] <= config_synced[29:0];
-    end
   end
 
   assign reset_vector[1:0] = 2'b00;

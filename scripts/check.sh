@@ -31,8 +31,7 @@ step integration make integration-check-bad parent-trial-bad
 step flow make place
 step floorplan make check-floorplan
 step early make early-ci
-step eco-bench make eco-bench-ci
-step eco-halt-port make eco-halt-port eco-halt-port-bad
+step halt-port make halt-port halt-port-bad
 
 echo "failed steps:${failures:- none}"
 echo "check: $passed passed, $failed failed"

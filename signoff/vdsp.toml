@@ -78,19 +78,19 @@ reason = "only write-through stores and write-backs write, all with ID 2, so res
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1"]
-reason = "core reset, asserted at once and released through the three-flop chain"
+reason = "core reset, sampled as data in clk, so that it is asserted and released on clock edges through the three-flop chain"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_ring_reset.stage1"]
-reason = "ring reset in cfg_clk, asserted at once and released through its chain"
+reason = "ring reset, sampled as data in cfg_clk and asserted and released on clock edges through its three-flop chain"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_ring_reset_clk.stage1", "u_ring_reset_clk.stage2"]
-reason = "ring reset brought into clk for the clk side of the ring synchronizers"
+to = ["u_ring_reset_clk.stage1"]
+reason = "ring reset, sampled as data in clk for the clk side of the ring synchronizers, so that it changes the core's inputs only on clk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -112,7 +112,7 @@ from = ["u_counters.snapshot_ack", "u_counters.status_request", "u_exec.u_decode
         "u_exec.u_decode.write_error", "u_ring.ctrl_copy_back", "u_ring.ctrl_halt",
         "u_ring.ctrl_reset_vector", "u_ring.ctrl_resume", "u_ring.snapshot_request",
         "u_ring.status_ack"]
-reason = "levels and toggles between the ring and the core, each through two flops"
+reason = "levels and toggles between the ring and the core, each through two flops. The reset vector loads only while the core is in reset and the cache mode also while it is halted and for two cycles after, and the constraints keep the bits of one write within two cycles of each other, so both are whole before use"
 
 [[crossing]]
 scheme = "qualified"

@@ -9,7 +9,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 .PHONY: all model test-model check-cases check-pins final-picture lint bench-source bench bench-ci coverage check signoff views \
-        release digest clean halt-port halt-port-bad
+        release digest clean halt-port halt-port-bad ring-race ring-race-bad
 
 all: place
 
@@ -24,7 +24,7 @@ test-model:
 check-cases:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r --exclude='.*' --exclude='filter_*' --exclude='integration_*' --exclude='halt_port_*' tests/cases $(BUILD)/cases
+	diff -r --exclude='.*' --exclude='filter_*' --exclude='integration_*' --exclude='halt_port_*' --exclude='ring_race_*' tests/cases $(BUILD)/cases
 	diff <(ls tests/cases/*.exp | xargs -n1 basename | sed 's/\.exp$$//' | sort) <(grep -v '^\s*$$' tb/cases.list | sort)
 
 # Pin table and its document must match their generator
@@ -68,6 +68,31 @@ bench-ci: bench-source
 
 coverage: bench-source
 	signoff run $(SIGNOFF_CONFIG) --only coverage
+
+# RING RESET AND RESUME
+# A white-box bench of the two crossings that zero-delay simulation hides: the clk side of
+# the ring reset may change the core's inputs only on clk edges, and a resuming CTRL write
+# must leave the core in its new cache mode with the mode's synchronizer a cycle late. Its
+# bad inputs are copies of the RTL with each of the two faults brought back.
+RING_RACE_BAD := reset mode
+
+ring-race:
+	@mkdir -p $(BUILD)/own
+	set -o pipefail; scripts/ring_race.sh rtl 2>&1 | tee $(BUILD)/own/ring_race.log
+
+ring-race-bad:
+	@mkdir -p $(BUILD)/own
+	for fault in $(RING_RACE_BAD); do \
+	  copy=$(BUILD)/ring_race_$$fault; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+	  patch -p1 -d $$copy --no-backup-if-mismatch -s < tests/cases/ring_race_$${fault}_bad.patch || exit 1; \
+	  if scripts/ring_race.sh $$copy/rtl > $(BUILD)/own/ring_race_$$fault.log 2>&1; then \
+	    echo "FAIL ring_race_bad  the check passed on the RTL with the $$fault fault"; exit 1; \
+	  fi; \
+	  tail -1 $(BUILD)/own/ring_race_$$fault.log; \
+	  grep -q '^FAIL ring_race ' $(BUILD)/own/ring_race_$$fault.log || exit 1; \
+	done; \
+	echo "PASS ring_race_bad  the check fails on the RTL with each fault brought back"
 
 # HALT AND MEMORY PORT
 # A white-box bench of the RTL: no read on ID 0 after a halted cycle, the bounds after a
@@ -118,7 +143,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff: gds handoff bench-source
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) -k own-checks halt-port
+	$(MAKE) -k own-checks halt-port ring-race
 
 # RELEASE
 # The release bars on the routed block and its views (an open item fails them), the own
@@ -127,7 +152,7 @@ signoff: gds handoff bench-source
 # full run above applies.
 release: gds handoff bench-source
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
-	$(MAKE) -k own-checks halt-port
+	$(MAKE) -k own-checks halt-port ring-race
 	$(MAKE) handoff-tables integration-check parent-trial digest
 
 # BUILD DIGEST

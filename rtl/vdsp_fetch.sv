@@ -316,7 +316,7 @@ module vdsp_fetch (
   logic        held;              // D held the offered bundle last cycle
   logic [3:0]  take_estimate;
   logic [4:0]  committed;
-  logic [7:0]  end_bits;
+  logic [7:0]  fb_ends;           // bundle ends among the buffered operations
   logic [7:0]  read_set;
   logic        icache_ready;
   logic        f2_hit;
@@ -326,56 +326,61 @@ module vdsp_fetch (
   logic        refill_withdrawn;
   logic        iread_request;
 
-  // Sum of the bundle sizes that D takes in this cycle and the next two, if it holds none
-  function automatic logic [3:0] estimate_takes(logic [3:0] offer, logic [7:0] ends, logic [3:0] count,
-                                                logic [2:0] last);
-    logic [11:0] end_at;
-    logic [3:0]  total;
-    logic [3:0]  start;
-    logic [2:0]  guess;
-    logic [2:0]  size;
-    logic [3:0]  visible;
-    logic        found;
-    logic        beyond;
-    end_at = {4'd0, ends};
-    total  = offer;
-    start  = offer;
-    guess  = offer != 4'd0 ? offer[2:0] : last;
-    beyond = 1'b0;
-    for (int bundle = 0; bundle < 2; bundle++) begin
-      found = 1'b0;
-      size  = 3'd0;
-      if (!beyond) begin
-        for (int word = 3; word >= 0; word--) begin
-          if (start + 4'(word) < count && end_at[start + 4'(word)]) begin
-            found = 1'b1;
-            size  = 3'(word + 1);
-          end
-        end
-      end
-      if (!found) begin
-        visible = !beyond && count > start ? count - start : 4'd0;
-        if (visible != 4'd0)
-          size = visible >= 4'd3 ? 3'd4 : 3'(visible + 4'd1);
-        else
-          size = 3'd2;
-        if (size < guess)
-          size = guess;
-        beyond = 1'b1;
-      end
-      total = total + {1'b0, size};
-      start = start + {1'b0, size};
-      guess = size;
-    end
-    return total;
+  // Size of a bundle whose end is not yet buffered: the operations already seen plus one,
+  // else the size before it, and at least two. After the head bundle alone, the last size
+  // offered also counts, so a short bundle does not hold back the full ones behind it.
+  function automatic logic [2:0] bundle_guess(logic [3:0] seen, logic [2:0] previous);
+    logic [2:0] guess;
+    if (seen == 4'd0)
+      guess = 3'd2;
+    else if (seen >= 4'd3)
+      guess = 3'd4;
+    else
+      guess = 3'(seen + 4'd1);
+    return guess > previous ? guess : previous;
   endfunction
 
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++)
-      end_bits[slot] = fb_ops[32 * slot + 31];
-  end
+  // Operations that D takes in this cycle and the next two, if it holds none. The ends come
+  // from a register, so no shift of the buffer lies on this path.
+  function automatic logic [3:0] estimate_takes(logic [7:0] ends, logic [3:0] count, logic [2:0] last);
+    logic [3:0] first;
+    logic [3:0] second;
+    logic [3:0] third;
+    logic [1:0] found;
+    logic [2:0] next;
+    first  = 4'd0;
+    second = 4'd0;
+    third  = 4'd0;
+    found  = 2'd0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (ends[slot]) begin
+        if (found == 2'd0)
+          first = 4'(slot + 1);
+        else if (found == 2'd1)
+          second = 4'(slot + 1);
+        else if (found == 2'd2)
+          third = 4'(slot + 1);
+        if (found != 2'd3)
+          found = found + 2'd1;
+      end
+    end
+    case (found)
+      2'd3:
+        return third;
+      2'd2:
+        return second + {1'b0, bundle_guess(count - second, 3'(second - first))};
+      2'd1: begin
+        next = bundle_guess(count - first, first[2:0] > last ? first[2:0] : last);
+        return first + {1'b0, next} + {1'b0, next < 3'd2 ? 3'd2 : next};
+      end
+      default: begin
+        next = bundle_guess(count, last);
+        return {1'b0, next} + {1'b0, next < 3'd2 ? 3'd2 : next};
+      end
+    endcase
+  endfunction
 
-  assign take_estimate = estimate_takes(al_offer, end_bits, fb_count, last_size);
+  assign take_estimate = estimate_takes(fb_ends, fb_count, last_size);
   assign committed     = {1'b0, fb_count} + (f1_valid ? 5'd4 : 5'd0) + (f2_valid ? 5'd4 : 5'd0);
   assign throttle      = held ? committed > 5'd4 : committed > 5'd4 + {1'b0, take_estimate};
 
@@ -731,6 +736,7 @@ module vdsp_fetch (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fb_count     <= 4'd0;
+      fb_ends      <= 8'd0;
       fb_addr      <= 32'd0;
       fb_fault     <= 8'd0;
       fb_loop_last <= 8'd0;
@@ -739,6 +745,8 @@ module vdsp_fetch (
         buffer_seq[slot] <= 3'd0;
     end else begin
       fb_count     <= next_count;
+      for (int slot = 0; slot < 8; slot++)
+        fb_ends[slot] <= next_op[slot][31] && 4'(slot) < next_count;
       fb_addr      <= next_addr;
       fb_fault     <= next_fault;
       fb_loop_last <= next_last;

@@ -32,6 +32,7 @@ step flow make place
 step floorplan make check-floorplan
 step early make early-ci
 step halt-port make halt-port halt-port-bad
+step ring-race make ring-race ring-race-bad
 
 echo "failed steps:${failures:- none}"
 echo "check: $passed passed, $failed failed"

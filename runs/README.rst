@@ -331,6 +331,22 @@ standard cell area without the eight macros (700,783 um2).
      - 0
      - 0
      - 1,465,710
+   * - `layout_12 <layout_12.rst>`_ (first fetch estimate)
+     - release 1.2 RTL from synthesis to placement: the estimate walked the buffer from the align offer; stopped at placement
+     - -2.637
+     - -840.33
+     -
+     -
+     -
+     -
+   * - `layout_12 <layout_12.rst>`_
+     - release 1.2 RTL from synthesis to the ECO stage's first round, extracted; round 2 still routing when recorded
+     - -0.077
+     - -0.36
+     - +0.053
+     - 0
+     - 0
+     - 1,472,718
 
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.

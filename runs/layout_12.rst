@@ -1,0 +1,137 @@
+Release 1.2: three mends and a new layout
+=========================================
+
+Release 1.2 is release 1.1's RTL with the halted-core change (runs/eco_halt.rst) and
+three mends, laid out by a new run of the flow from synthesis rather than by an ECO on
+release 1.1's block. The ECO of runs/eco_halt.rst had not closed setup (run 6, -0.372
+ns on the new read address logic), and its build folder was not kept, so a new ECO would
+first have needed release 1.1 rebuilt (about 2.5 hours) with the mends making its cones
+larger. The RTL patch is merged into rtl/, and eco/ keeps the ECO's scripts as they ran
+at commit 5fb6cf0. All runs below were made on a machine of 15 cores.
+
+The mends
+---------
+
+Fetch rate. P held a line back while the buffer and the lines in flight exceeded 4 + 3e,
+with e the take of the last cycle in which the buffer was not empty. When the head
+bundle waited for its second line, A offered nothing, e fell to 0 and P skipped a fetch
+although the buffer had room, so bundles that cross a line issued at three in four
+cycles. A cycle model of P, F1, F2, the buffer and A (outside the repository) reproduced
+the bench's figures for the old rule (22 cycles for 16 full bundles from word 1 of a
+line, 19 for bundles of two operations) and was used to choose the new one:
+
+- the takes of the next three cycles are counted from the bundle ends in the buffer,
+  and a bundle not yet seen whole counts with the operations seen plus one, or the size
+  before it if larger, and at least two;
+- nothing is counted after a cycle in which D held its bundle;
+- a dropped line is read again in the next cycle from the drop registers instead of two
+  cycles later, unless D holds its bundle.
+
+Keeping the old estimate through cycles without an offer gave 33 cycles for 32 crossing
+full bundles but 46 to 48 for bundles of two operations, and no estimate alone avoided
+the drop that follows the three lines read blind after a redirect. The next-cycle
+refetch turns that drop into at most one lost cycle. Over 400 random programs of mixed
+bundle sizes with random D stalls the model took 24,241 cycles against 30,262 with the
+old rule.
+
+Ring reset between clock edges. The clk copy of the ring reset (``u_ring_reset_clk``)
+cleared at once when ``cfg_rst_n`` fell, so the ring synchronizers that feed decode's
+halt logic changed in mid-cycle. ``vdsp_reset_sync`` now samples the pin as data in
+three flops, as ``vdsp_core_reset`` does for the other two resets, and every flop it
+resets clears just after a clk edge.
+
+Cache mode of a resuming write. The mode and the halt bit of one CTRL write pass
+separate synchronizers, and the core loaded the mode only up to the edge at which the
+halt ended. It now loads for two more cycles (``mode_settle``), and func.sdc holds the
+ring control bits of one write within 3.76 ns of their first stages, so the mode can
+land at most two edges after the halt bit. The first store of the resumed code reaches
+E3 later than that.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - test
+     - before the mend
+     - after
+   * - fetch rate
+     - bench run workload, fetch_rate: 16 bundles of one to four operations from each
+       word of a line, at the fourth call of a subroutine
+     - 22 cycles for full bundles from word 1, 2 or 3, 22 for three operations from
+       word 1, 19 for two operations from word 1 or 3 (MISS)
+     - 17 cycles, 18 for two operations from word 1 or 3 (bound 17 for full bundles from
+       words 1 to 3, 18 for the rest)
+   * - ring reset between edges
+     - make ring-race: the reset and the synchronizer outputs change only at clk edges,
+       with ``cfg_rst_n`` falling at 0.3, 0.5 and 0.7 of a period
+     - FAIL, ``dut.ring_rst_clk_n`` changed 2.256 ns after the edge
+     - PASS, 33 changes, none away from an edge
+   * - mode of a resuming write
+     - make ring-race: the mode synchronizer a cycle late, four resumes that flip CTRL
+       bit 1
+     - FAIL, write-through kept after CTRL = 2 (1 write, memory updated)
+     - PASS
+
+Sign-off's design check refuses a bench that reaches inside the design, so the two
+white-box checks run in a bench of their own (tests/ring_race_tb.sv); the top-level
+bench keeps black-box versions of both scenarios, which pass before and after the mend.
+The bad inputs are patches in tests/cases that bring each fault back.
+
+Layout
+------
+
+The first synthesis of the new fetch rule walked the buffer from the align offer. That
+walk put 30 gates between the buffer registers and the I-cache macros' enable, and the
+placed block missed setup by 2.637 ns (496 endpoints) on that path, against +0.006 ns
+for the RTL with the halt change alone. The estimate now reads ``fb_ends``, a register of
+the bundle ends among the buffered operations, written with the buffer:
+
+.. code-block:: text
+
+   Placed setup clk          WNS   -0.051 ns  TNS      -0.10 ns  3 failing endpoints
+   4_cts slow setup WNS    0.084 ns  TNS       0.00 ns
+   5_1_grt slow setup WNS   -0.173 ns  TNS      -7.66 ns
+
+The route stage reached -0.241 ns (TNS -3.72 ns) on the extracted block, against -0.332
+ns for release 1.1's, and the ECO stage's rounds took it on:
+
+.. code-block:: text
+
+   5_3_before_eco slow setup WNS   -0.241 ns  TNS      -3.72 ns
+   5_3_before_eco fast hold  WNS    0.006 ns  TNS       0.00 ns
+   ECO round 1: 359 nets changed
+   5_3_round1 slow setup WNS   -0.077 ns  TNS      -0.36 ns
+   5_3_round1 fast hold  WNS    0.053 ns  TNS       0.00 ns
+
+Round 1's 359 changed nets took 28 iterations of the detailed router to reach no
+violation (961 after the first, 58 after the eighth, one Metal5 short for the last
+eight), then one diode and its route: 103 minutes, against 36 for release 1.1's round 1.
+Round 2 repaired the last paths with 0.1 ns of margin and changed 39 nets (estimate
++0.102 ns). Its detailed route read 8,126 violations after the first iteration and
+2,089 after the second, more than round 1's 359 nets had given. It was still running
+when this record was written, so the block has no final database, GDS or sign-off run
+yet, and nothing here is signed off.
+
+A run between the two above, with the register of bundle ends but without the last
+size in the guess after the head bundle, stood in global placement for 30 minutes at an
+overflow of 0.22 to 0.25 (4,920 iterations) and was stopped. Its cause was not traced;
+the next run, whose RTL differed only in that guess, placed in 6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (15 cores)
+     - time
+   * - synthesis, floorplan
+     - 2 min
+   * - placement (8 threads)
+     - 6 min
+   * - clock tree (8 threads)
+     - 14 min
+   * - route (14 threads), with a CI run beside it
+     - 65 min
+   * - ECO round 1 (14 threads)
+     - 103 min

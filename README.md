@@ -10,27 +10,36 @@ The specification is in doc/plan.rst, the ports and ring registers in doc/interf
 
 ## Status
 
-The block is **signed off** at 133 MHz, slow and fast, in both modes, and **released as 1.1** at commit 3012c22 (release notes in doc/release.rst). Release 1.1 is the same `vdsp` in the same outline with the same pins, drawing 130.3 mW at the typical corner on the sign-off workload against 160.5 mW for release 1.0 (goal at most 135 mW): the clock network went from 58.8 to 29.5 mW. The full `signoff run signoff/vdsp.toml --record` on the routed block and GDS that `make gds` builds with the flow of 0ceb0ba ended SIGNOFF PASS, and `make release` on that build ended SIGNOFF PASS under the release bars, with the own checks, the integration check and the parent trial passing (runs/signoff_power.rst). signoff/pending is empty. Setup reads +0.060 ns at the slow corner, on the I-cache tag macro's read into `tag_q[39]`, and hold +0.078 ns at the fast corner, in both modes, by sign-off's timing.
+Release 1.2 is laid out and **not yet signed off**. It is release 1.1's `vdsp` in the same outline with the same pins and three changes to the RTL (runs/layout_12.rst):
 
-The clock tree was rebuilt for power (runs/cts_power.rst). Every register hangs on an `sg13g2_buf_4` leaf of at most eight registers within 100 um, behind a group head: a clock gate clone for each group of gated registers, an `sg13g2_buf_1` for the others. The tree builder balances the heads and macros alone with `sg13g2_buf_8` clusters and `sg13g2_buf_16` levels, with no delay chains or dummy loads, and an `sg13g2_buf_4` at each clock pin shows the chip 5.1 fF on `clk` and 5.2 fF on `cfg_clk` (179 and 80 fF in release 1.0). The RTL is unchanged. From the routed block the ECO stage closes the rest in extracted rounds, each in an openroad session of its own (runs/eco_rounds.rst): round 1 took the routed block from -0.332 to +0.023 ns, and round 2 to +0.060 ns. The stages after placement are not part of CI.
+- A halted core starts no I-cache refill, so that the chip's power manager can stop the memory port's clock (doc/plan.rst, Faults and halt, Port activity after a halt; doc/integration.rst, Stopping the memory port clock).
+- Bundles that cross a 16-byte line issue one a cycle on cache hits. The front end's estimate of the next takes fell to zero whenever the head bundle waited for its second line, so such bundles issued at three in four cycles; 16 full bundles from word 1 of a line now take 17 cycles against 22.
+- The clk side of the ring reset samples `cfg_rst_n` as data, so the ring synchronizers that feed the core change only on clock edges, and the cache mode written with a resume is the one the resumed code runs in, with the mode loaded for two cycles after a halt and the ring control crossings held within 3.76 ns of each other.
 
-Release 1.2 is in progress and not signed off. It is a functional ECO on the release 1.1 block: a halted core starts no I-cache refill, so that the chip's power manager can stop the memory port's clock (doc/plan.rst, Faults and halt, Port activity after a halt; doc/integration.rst, Stopping the memory port clock). The RTL and testbench changes are patches in eco/, which `make eco-source` applies to a copy in build/eco/src; rtl/, tb/, the constraints and the flow's scripts are release 1.1's, so `make gds` still builds release 1.1: a build of 169a0bf from a clean checkout, in a fresh build folder, gave the same final database, DEF, netlist and GDS as release 1.1 and ended SIGNOFF PASS under signoff/vdsp.toml (runs/eco_halt.rst). The patched copy passes its bench, mutants and coverage under signoff/vdsp_eco.toml, and the own check halt_port passes on it and fails on release 1.1's RTL. The ECO's place stage (`make eco-place`) copies the 727-cell cone of the 140 changed registers into release 1.1's routed database, sweeps 434 dead gates and repairs only the new logic, with no cell of release 1.1 moved; its route stage (`make eco`) routes every net again, since routing only the changed nets did not converge in the crowded window south of the integer file. On the first database routed clean (run 5 of runs/eco_halt.rst), sign-off's frozen check passed (839 cells added, 434 removed, 2 resized, none moved: 1,275 against the goal of 1,454) and so did equiv, but setup missed by 0.369 ns on paths of release 1.1 that the untimed global route had sent round the crowded middle of the band, and one port lost its hold delay cell to the sweep. Run 6 routes with a timing-driven global route and keeps that delay cell: the electrical check and release 1.1's paths pass, and setup misses by 0.372 ns on the ECO's own read address logic (29 endpoints), whose copied gates drive long wires from small cells; an extracted repair round on the new logic is the next step, and release 1.2 is open.
+The block was laid out by a new run of the flow from synthesis (`make gds` at 055a0af, whose flow inputs later commits keep), not by an ECO on release 1.1's block. Its route reached -0.241 ns and the ECO stage's first round -0.077 ns on the extracted block (runs/layout_12.rst). The second round was still in its detailed route when this status was written, so the block has no final database, GDS, hand-off views or sign-off run yet. views/ still holds release 1.1's views, which the new block's will replace.
 
-Release 1.0 is commit 404ec0a (tagged `v1.0` where the tag was kept). To build it, check out 404ec0a into a clean folder and run `make gds handoff` (or `make release`) with an empty build folder; a clean checkout rebuilt the same databases and views as its signed-off build. Its figures are in doc/release.rst.
+The earlier ECO of the halted-core change on release 1.1's block (eco/, signoff/vdsp_eco.toml, runs/eco_halt.rst) is not built now. Its scripts and patches stay as they ran at commit 5fb6cf0, where `make eco-gds` builds it after release 1.1; its last run missed setup by 0.372 ns on the new read address logic.
+
+Release 1.1 is commit 3012c22, signed off and released (release notes in doc/release.rst): 130.3 mW on the sign-off workload against 160.5 mW for release 1.0, setup +0.060 ns, hold +0.078 ns. To build it, check out 3012c22 into a clean folder and run `make gds handoff` (or `make release`) with an empty build folder; a clean checkout of 169a0bf, whose flow is the same, rebuilt its final database, DEF, netlist and GDS and ended SIGNOFF PASS (runs/eco_halt.rst). Release 1.0 is commit 404ec0a (tagged `v1.0` where the tag was kept), built the same way; its figures are in doc/release.rst.
+
+The clock tree is release 1.1's (runs/cts_power.rst). Every register hangs on an `sg13g2_buf_4` leaf of at most eight registers within 100 um, behind a group head: a clock gate clone for each group of gated registers, an `sg13g2_buf_1` for the others. The tree builder balances the heads and macros alone with `sg13g2_buf_8` clusters and `sg13g2_buf_16` levels, with no delay chains or dummy loads, and an `sg13g2_buf_4` at each clock pin keeps the clock pin load small. From the routed block the ECO stage closes the rest in extracted rounds, each in an openroad session of its own (runs/eco_rounds.rst). The stages after placement are not part of CI.
+
+Rows whose run names release 1.1's flow or sign-off (0ceb0ba, 63eef94 and earlier) give release 1.1's signed-off block, since release 1.2's block has no sign-off run yet. The others were measured on release 1.2's RTL.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, OCV | 7.52 ns, WNS >= 0 | +0.0602 ns, the I-cache tag macro's read into `tag_q[39]` (sign-off timing, full run) | signoff_power, 63eef94 |
 | hold, both modes and corners | met | +0.0782 ns fast, +0.161 ns typical, +0.296 ns slow, alike in functional and shift mode | signoff_power, 63eef94 |
-| sustained throughput | 4000 MACs per 1000 cycles | 4000; an 8-tap image row filter reaches 3,047 with no stall | sign-off bench, 8873bfa; throughput, 8873bfa |
+| sustained throughput | 4000 MACs per 1000 cycles | 4000; an 8-tap image row filter reaches 3,046 with no stall | sign-off bench and throughput run in CI, 1d72f14 |
+| bundle rate on cache hits | one full bundle per cycle | 16 bundles in 17 cycles for one to four operations from any word of a line (18 for two operations from word 1 or 3, one cycle of start-up loss) | testbench run workload, fetch rate, 1d72f14 |
 | latencies | MAC to dependent <= 7, load <= 6, back-to-back MAC and ALU 1 cycle | 4, 3, 1 and 1 cycles | testbench run media, 5b5d196 |
 | media stage balance | spread <= 1.128 ns | 0.479 ns (E1 6.31, E2 6.03, E3 5.83 ns, extracted) | stage_balance script on the release 1.1 block, 0ceb0ba flow |
 | starting utilization | 52% | 52.0% (1,828,805 um2 of cells and macros) | floorplan stage, 07763d7 |
 | outline | die 3.5:1, die area <= 3,625,000 um2 | die 3,560.64 x 1,016.82 um (3.50:1, 3,620,530 um2), core 3,540.48 x 994.14 um | check-floorplan, 0a63dec |
 | pins | fixed positions, by interface and edge | 446 ports placed from the pin table, all on their edges, gaps and layers | check-floorplan, 0a63dec |
 | cells | about 34,000 planned; locked at 68,000, with 1.5 times that allowed after synthesis | 69,955 logic cells synthesized, buffers and ties aside (153,492 with them); 103,456 placed and routed, 1,461,457 um2 (1.0: 103,623, 1,561,041 um2); sign-off size check passes | signoff_power, 63eef94 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | signoff_power, 63eef94 |
-| coverage | 90% lines and branches | 99.8% lines, 98.3% branches | signoff_power, 63eef94 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants in CI, 1d72f14 |
+| coverage | 90% lines and branches | 99.5% lines, 98.4% branches | sign-off coverage in CI, 1d72f14 |
 | core-domain skew | <= 0.6 ns | 0.492 ns over 8,480 sinks by the core skew script (0.509 ns by sign-off) | core_skew script on the release 1.1 block, 0ceb0ba flow |
 | clock slew, typical corner | <= 150 ps | 91.2 ps worst (sign-off's clocks check) | signoff_power, 63eef94 |
 | fanout of execution-pipe flops | <= 32 sinks | worst 32, synthesized and routed | fanout script on the release 1.1 block, 0ceb0ba flow |
@@ -42,13 +51,15 @@ Release 1.0 is commit 404ec0a (tagged `v1.0` where the tag was kept). To build i
 | scan | eight chains, shift through every chain | 8 chains of 169 to 1,210 flops, shift simulation passes | scan_shift script on the release 1.1 block, 0ceb0ba flow |
 | four-state reset | no control output unknown | passes on the RTL (12,827 samples) | reset_4state script, 3e25bd4 |
 
-Nothing is open on the sign-off and release bars: signoff/pending is empty. Known weaknesses, none of them a sign-off miss: the setup margin of the closing path is 60 ps; the core skew is 0.492 ns of 0.6 (0.484 ns in release 1.0), since extraction puts more delay than the tree stage's estimate on the clock wires of the crowded middle of the band; the ECO's locked legalization moved cells by up to 107 um in round 1: all 27 moved cells had been resized by repair and no longer fitted between their locked neighbours (runs/eco_halt.rst); in release 1.0 a second ECO round with 0.25 ns of setup margin did not converge in detailed routing, and a second round in the same openroad session as the first stopped with a segmentation fault (each round now has a session of its own, runs/eco_rounds.rst).
+signoff/pending is empty, since no sign-off run has judged release 1.2's block. Known weaknesses of release 1.1's block, which release 1.2's flow shares: the setup margin of the closing path is 60 ps; the core skew is 0.492 ns of 0.6 (0.484 ns in release 1.0), since extraction puts more delay than the tree stage's estimate on the clock wires of the crowded middle of the band. In release 1.2's first ECO round the detailed route of 359 changed nets needed 28 iterations and 103 minutes, with one Metal5 short left for the last eight (runs/layout_12.rst). In release 1.0 a second ECO round with 0.25 ns of setup margin did not converge in detailed routing, and a second round in the same openroad session as the first stopped with a segmentation fault (each round now has a session of its own, runs/eco_rounds.rst).
 
-One drawn mutant survives the testbench, as a listed miss: I1's `e3_media_wen` without its reset (rtl/vdsp_ipipe.sv). The flop clears at the first clock edge inside the core reset, since its inputs are already reset, and nothing reads it before that edge but the W stage's clock gate and the media bypass, whose loads are reset or unread until they load again. A probe outside the bench compared every output in every cycle for core resets at 24 phases, with MTM and MLW in flight in I1, and found the design and the mutant alike. The mutant shows only for a reset pulse shorter than one clock period with `scan_mode` high, which the interface rules out, and then only as the content of a media register, which the specification leaves undefined after a core reset. Two other behaviours were seen by the testbench and left as they are in release 1.1: the front end goes on refilling the I-cache after a halt, up to the two lines after the halted bundle, so IMISSES can rise while the core is halted (release 1.2 changes this); and the media registers are cleared by the core reset, where the specification leaves them undefined. The bench of release 1.2's patched copy leaves a second survivor, decode's `halted` stuck at 0 in `d_load`, which only makes the first bundle after a HALT_OP resume issue one cycle earlier (runs/eco_halt.rst).
+Two drawn mutants survive the testbench, as listed misses. The first is I1's `e3_media_wen` without its reset (rtl/vdsp_ipipe.sv). The flop clears at the first clock edge inside the core reset, since its inputs are already reset, and nothing reads it before that edge but the W stage's clock gate and the media bypass, whose loads are reset or unread until they load again. A probe outside the bench compared every output in every cycle for core resets at 24 phases, with MTM and MLW in flight in I1, and found the design and the mutant alike. The mutant shows only for a reset pulse shorter than one clock period with `scan_mode` high, which the interface rules out, and then only as the content of a media register, which the specification leaves undefined after a core reset. The second is decode's `halted` stuck at 0 in `d_load`, which only makes the first bundle after a HALT_OP resume issue one cycle earlier (runs/eco_halt.rst). The media registers are cleared by the core reset, where the specification leaves them undefined.
+
+The checks of the ring reset between clock edges and of a resume that changes the cache mode need a delayed synchronizer or a look at the nets between the ring synchronizers and the core, which zero-delay simulation gives no other way. Sign-off's design check refuses a testbench that reaches inside the design, so these two checks stand in a white-box bench of their own (`make ring-race`, tests/ring_race_tb.sv), and the testbench holds black-box versions of the same scenarios, which also pass on the RTL before the mends.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5b5d196. Two changes have been made since, each with a report as its reason. Decode holds the media E1 pick in a local bit (8873bfa), which removes the loop that the `rtl` check read through `e1_pick[order(k)]` (sign-off report of 5b5d196). The I-cache drives its tag macro's write data from the state, the refill line and the victim way alone, and no longer from the last-beat condition, which only the write enable and mask need: on the routed block of the closure pass that data came through 20 cells and missed the macro's setup time by 0.819 ns (runs/route_estimate.rst). The macro writes the same bits as before; the bench, mutants and coverage pass unchanged. The block's outline is its die, set at 3.50:1 with the core at 52% of the frozen RTL's 1,830,267 um2 of cells and macros, on the row and site grid:
+The RTL is frozen at commit 5b5d196. Two changes have been made since, each with a report as its reason. Decode holds the media E1 pick in a local bit (8873bfa), which removes the loop that the `rtl` check read through `e1_pick[order(k)]` (sign-off report of 5b5d196). The I-cache drives its tag macro's write data from the state, the refill line and the victim way alone, and no longer from the last-beat condition, which only the write enable and mask need: on the routed block of the closure pass that data came through 20 cells and missed the macro's setup time by 0.819 ns (runs/route_estimate.rst). The macro writes the same bits as before; the bench, mutants and coverage pass unchanged. Release 1.2 adds the halted-core change (runs/eco_halt.rst) and three mends, each with a failing test as its reason (runs/layout_12.rst): the front end's fetch estimate, which let bundles that cross a line issue at three in four cycles; the clk copy of the ring reset, which cleared the ring synchronizers between clock edges; and the cache mode of a CTRL write that also resumes the core. The block's outline is its die, set at 3.50:1 with the core at 52% of the frozen RTL's 1,830,267 um2 of cells and macros, on the row and site grid:
 
 | outline | width (um) | height (um) | area (um2) | ratio |
 |---|---|---|---|---|
@@ -63,16 +74,17 @@ The core is 263 rows of 3.78 um by 7,376 sites of 0.48 um. With the decode chang
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `vdsp` |
 | model/ | Python reference model, assembler and case generator |
-| tests/ | model tests and the generated cases (tests/cases) |
-| tb/ | self-checking top-level testbench (top `vdsp_tb`) |
+| tests/ | model tests, the generated cases and bad inputs (tests/cases), and the white-box benches of the halt and ring checks |
+| tb/ | self-checking top-level testbench (top `vdsp_tb`), as locked |
+| bench/ | the tests added to the testbench since, as a patch that `make bench-source` applies to a copy in build/bench |
 | constraints/ | SDC by mode: func.sdc, shift.sdc |
 | flow/ | ORFS synthesis settings and our own Tcl stages |
 | scripts/ | checks of the project's own (floorplan, fanout, stage balance, clone list, skew, utilization, scan shift, reset) |
-| eco/ | release 1.2: the RTL and testbench patches and the ECO stage's scripts |
-| signoff/ | sign-off configurations (vdsp.toml for release 1.1, vdsp_eco.toml for release 1.2), locked limits, pending list |
+| eco/ | the earlier ECO of the halted-core change on release 1.1's block, not built now (it runs at commit 5fb6cf0) |
+| signoff/ | the sign-off configuration vdsp.toml, the locked limits and the pending list; vdsp_eco.toml and its exceptions belong to the ECO at 5fb6cf0 |
 | runs/ | run table, run records, layout pictures |
 | doc/ | specification, interface, design review |
-| views/ | committed LEF and timing models: release 1.1 in views/, release 1.2 in views/eco/ |
+| views/ | committed LEF and timing models of the block that make builds |
 
 ## Tools
 
@@ -80,12 +92,13 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 
 ## Use
 
-The test command is `make check`. It runs the model tests, checks that the generated cases and the pin table match their generators, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage`, the filter throughput run, the integration check and parent trial on their faulty inputs, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, `signoff run signoff/vdsp_eco.toml --only lock,design,bench,mutants,coverage` on release 1.2's patched copy, and the halt and port check on that copy and on release 1.1's RTL (where it must fail), and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement are not part of it. On a machine of 15 cores they took, for release 1.1: clock tree 5 minutes, route 49 minutes (14 threads), ECO 63 minutes (14 threads), fill and GDS 3; sign-off's full run about an hour. Release 1.0's route stage took 111 minutes on 8 threads on such a machine and 4 hours 38 minutes on another of the same kind, so allow for that spread.
+The test command is `make check`. It runs the model tests, checks that the generated cases and the pin table match their generators, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage` on the patched testbench, the filter throughput run, the integration check and parent trial on their faulty inputs, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the halt and port check and the ring reset and resume check, each on the RTL and on its bad inputs (where it must fail), and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement are not part of it. On a machine of 15 cores they took, for release 1.2: clock tree 14 minutes, route 65 minutes (14 threads), the ECO stage's first round 103 minutes (14 threads); for release 1.1 the ECO stage took 63 minutes and fill and GDS 3, and sign-off's full run about an hour. Release 1.0's route stage took 111 minutes on 8 threads on such a machine and 4 hours 38 minutes on another of the same kind, so allow for that spread.
 
 | command | what it does |
 |---|---|
 | `make model` | regenerate tests/cases from the model |
 | `make lint` | Verilator lint of the RTL |
+| `make bench-source` | the testbench with bench/vdsp_tb.patch applied, into build/bench (design.json names this copy) |
 | `make bench`, `make coverage` | the testbench and its coverage under signoff |
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, each rerun only when its inputs change |
 | `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, the ECO stage (two repair rounds on the extracted block, each in a session of its own), fill and GDS |
@@ -98,15 +111,10 @@ The test command is `make check`. It runs the model tests, checks that the gener
 | `make integration-check`, `make parent-trial` | the views read as the chip would, and the block between stand-in neighbours |
 | `make integration-check-bad`, `make parent-trial-bad` | both checks on faulty views, passing only if the checks fail |
 | `make own-checks` | the project's own checks on build/flow/6_final.odb (stage balance, fanout, clone list, skew, utilization, scan shift, four-state reset) |
-| `make eco-source`, `make eco-synth`, `make eco-estimate` | release 1.2: the patched copy of the RTL and testbench in build/eco/src, its synthesis with the flow's settings, and the count of the changed registers' cones |
-| `make eco-place`, `make eco`, `make eco-gds` | the ECO on release 1.1's build/flow/6_final.odb, in build/eco/flow: stage 7_1 (cone copy, sweep, repair of the new logic, locked legalization, incremental global route; 7_1_grt.odb), stage 7_2 (global and detailed route, antennas, fill; 6_final.odb) and its GDS |
-| `make eco-except` | the [frozen] exceptions of signoff/vdsp_eco.toml from the ECO stage's reports, into signoff/vdsp_eco_except.toml |
-| `make eco-handoff`, `make views-eco` | release 1.2's hand-off views into build/eco/handoff, and its LEF and models into views/eco/ |
-| `make eco-bench`, `make eco-bench-ci` | the bench of the patched copy under signoff/vdsp_eco.toml (with mutants and coverage for CI) |
-| `make eco-halt-port`, `make eco-halt-port-bad` | the halt and memory port check on the patched RTL, and on release 1.1's RTL, where it must fail |
-| `make signoff` | both releases to GDS with their hand-off views, then the full `signoff run` of signoff/vdsp.toml and signoff/vdsp_eco.toml (8 cores each, `SIGNOFF_JOBS`) and the own checks of both |
-| `make release-eco` | the release bars, own checks, tables, integration check, parent trial and digest for release 1.2 |
-| `make release` | everything to GDS and the hand-off views, then `signoff run --release`, the own checks, their tables in the hand-off folder, the integration check, the parent trial and the build digest |
+| `make halt-port`, `make halt-port-bad` | the halt and memory port check (tests/halt_port_tb.sv) on the RTL, and on a copy without the fetch halt gate, where it must fail |
+| `make ring-race`, `make ring-race-bad` | the ring reset and resume check (tests/ring_race_tb.sv) on the RTL, and on copies with each of its two faults brought back, where it must fail |
+| `make signoff` | the block to GDS with its hand-off views, then the full `signoff run` of signoff/vdsp.toml (8 cores, `SIGNOFF_JOBS`), the own checks and the halt and ring checks |
+| `make release` | everything to GDS and the hand-off views, then `signoff run --release`, the own checks with the halt and ring checks, their tables in the hand-off folder, the integration check, the parent trial and the build digest |
 | `make digest` | SHA-256 of each stage's database and each hand-off view into build/digest.txt, with the write dates of GDS and SPEF masked, to compare two builds |
 | `make check` | the landing checks |
 

@@ -111,9 +111,15 @@ violation (961 after the first, 58 after the eighth, one Metal5 short for the la
 eight), then one diode and its route: 103 minutes, against 36 for release 1.1's round 1.
 Round 2 repaired the last paths with 0.1 ns of margin and changed 39 nets (estimate
 +0.102 ns). Its detailed route read 8,126 violations after the first iteration and
-2,089 after the second, more than round 1's 359 nets had given. It was still running
-when this record was written, so the block has no final database, GDS or sign-off run
-yet, and nothing here is signed off.
+2,089 after the second, more than round 1's 359 nets had given, and fell slowly after
+that (1,175, 912, 727, 497, 380, 339 after the next six, at about five minutes each).
+The router's report after five iterations puts all 727 violations then (497 shorts, 230
+spacing) between x = 1,600 and 2,200 um and y = 200 and 300 um, the window south of the
+integer file where release 1.0's second round with 0.25 ns of margin did not converge
+either (runs/eco_rounds.rst). It was still running when this record was written, so the
+block has no final database, GDS or sign-off run yet, and nothing here is signed off.
+The next step is to keep the rounds' repairs out of that window, or to relieve it at
+placement, rather than to wait on the router.
 
 A run between the two above, with the register of bundle ends but without the last
 size in the guess after the head bundle, stood in global placement for 30 minutes at an

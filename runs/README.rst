@@ -347,6 +347,14 @@ standard cell area without the eight macros (700,783 um2).
      - 0
      - 0
      - 1,472,718
+   * - `layout_12 <layout_12.rst>`_ (round 2)
+     - the same run through the ECO stage's second round and GDS, extracted; not signed off
+     - -0.135
+     - -0.77
+     - +0.053
+     - 0
+     - 0
+     - 1,472,933
 
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.

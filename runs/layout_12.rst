@@ -116,10 +116,22 @@ that (1,175, 912, 727, 497, 380, 339 after the next six, at about five minutes e
 The router's report after five iterations puts all 727 violations then (497 shorts, 230
 spacing) between x = 1,600 and 2,200 um and y = 200 and 300 um, the window south of the
 integer file where release 1.0's second round with 0.25 ns of margin did not converge
-either (runs/eco_rounds.rst). It was still running when this record was written, so the
-block has no final database, GDS or sign-off run yet, and nothing here is signed off.
-The next step is to keep the rounds' repairs out of that window, or to relieve it at
-placement, rather than to wait on the router.
+either (runs/eco_rounds.rst). It reached no violation after 30 iterations, and the round took 137
+minutes, and its extraction read worse than round 1's:
+
+.. code-block:: text
+
+   5_3_round2 slow setup WNS   -0.135 ns  TNS      -0.77 ns
+   5_3_round2 fast hold  WNS    0.053 ns  TNS       0.00 ns
+   stage result: round 2 (5_eco.odb)
+
+The worst paths run from I0's ``late_a_high[3]`` into ``e2_redirect_addr`` (-0.135,
+-0.118 and -0.113 ns for bits 3, 23 and 4), the branch target adder that closed release
+1.0 at +0.004 ns, not the new fetch logic; the reroute in the crowded window gave back
+what the round had repaired. ``make gds`` wrote the final database and GDS of round 2,
+but no sign-off run has judged them, and the block is not signed off. The next step is
+to keep the rounds' repairs out of that window, or to relieve it at placement, rather
+than to wait on the router.
 
 A run between the two above, with the register of bundle ends but without the last
 size in the guess after the head bundle, stood in global placement for 30 minutes at an
@@ -141,3 +153,5 @@ the next run, whose RTL differed only in that guess, placed in 6 minutes.
      - 65 min
    * - ECO round 1 (14 threads)
      - 103 min
+   * - ECO round 2 (14 threads)
+     - 137 min

@@ -16,7 +16,7 @@ Release 1.2 is laid out and **not yet signed off**. It is release 1.1's `vdsp` i
 - Bundles that cross a 16-byte line issue one a cycle on cache hits. The front end's estimate of the next takes fell to zero whenever the head bundle waited for its second line, so such bundles issued at three in four cycles; 16 full bundles from word 1 of a line now take 17 cycles against 22.
 - The clk side of the ring reset samples `cfg_rst_n` as data, so the ring synchronizers that feed the core change only on clock edges, and the cache mode written with a resume is the one the resumed code runs in, with the mode loaded for two cycles after a halt and the ring control crossings held within 3.76 ns of each other.
 
-The block was laid out by a new run of the flow from synthesis (`make gds` at 055a0af, whose flow inputs later commits keep), not by an ECO on release 1.1's block. Its route reached -0.241 ns and the ECO stage's first round -0.077 ns on the extracted block (runs/layout_12.rst). The second round was still in its detailed route when this status was written, so the block has no final database, GDS, hand-off views or sign-off run yet. views/ still holds release 1.1's views, which the new block's will replace.
+The block was laid out by a new run of the flow from synthesis (`make gds` at 055a0af, whose flow inputs later commits keep), not by an ECO on release 1.1's block. Its route reached -0.241 ns, the ECO stage's first round -0.077 ns and its second -0.135 ns on the extracted block, on the branch target adder of I0 (runs/layout_12.rst). The second round's reroute in the crowded window south of the integer file took most of the round's 137 minutes and gave back what it had repaired. `make gds` builds the final database and GDS of that round, but no sign-off run has judged them, and there are no hand-off views of the block yet: views/ still holds release 1.1's, which the new block's will replace.
 
 The earlier ECO of the halted-core change on release 1.1's block (eco/, signoff/vdsp_eco.toml, runs/eco_halt.rst) is not built now. Its scripts and patches stay as they ran at commit 5fb6cf0, where `make eco-gds` builds it after release 1.1; its last run missed setup by 0.372 ns on the new read address logic.
 
@@ -92,7 +92,7 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 
 ## Use
 
-The test command is `make check`. It runs the model tests, checks that the generated cases and the pin table match their generators, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage` on the patched testbench, the filter throughput run, the integration check and parent trial on their faulty inputs, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the halt and port check and the ring reset and resume check, each on the RTL and on its bad inputs (where it must fail), and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement are not part of it. On a machine of 15 cores they took, for release 1.2: clock tree 14 minutes, route 65 minutes (14 threads), the ECO stage's first round 103 minutes (14 threads); for release 1.1 the ECO stage took 63 minutes and fill and GDS 3, and sign-off's full run about an hour. Release 1.0's route stage took 111 minutes on 8 threads on such a machine and 4 hours 38 minutes on another of the same kind, so allow for that spread.
+The test command is `make check`. It runs the model tests, checks that the generated cases and the pin table match their generators, runs `signoff run signoff/vdsp.toml --only lock,design,bench,mutants,coverage` on the patched testbench, the filter throughput run, the integration check and parent trial on their faulty inputs, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the halt and port check and the ring reset and resume check, each on the RTL and on its bad inputs (where it must fail), and ends with a line `check: N passed, N failed`. `.ci/run` installs what is missing and calls it. The stages after placement are not part of it. On a machine of 15 cores they took, for release 1.2: clock tree 14 minutes, route 65 minutes (14 threads), the ECO stage's two rounds 103 and 137 minutes (14 threads); for release 1.1 the ECO stage took 63 minutes and fill and GDS 3, and sign-off's full run about an hour. Release 1.0's route stage took 111 minutes on 8 threads on such a machine and 4 hours 38 minutes on another of the same kind, so allow for that spread.
 
 | command | what it does |
 |---|---|

@@ -130,7 +130,7 @@ The worst paths run from I0's ``late_a_high[3]`` into ``e2_redirect_addr`` (-0.1
 1.0 at +0.004 ns, not the new fetch logic; the reroute in the crowded window gave back
 what the round had repaired. ``make gds`` wrote the final database and GDS of round 2.
 A sign-off run of every check but lock, design, bench, coverage, mutants, gatesim,
-drc, lvs and rebuilt (``signoff run --only``, 8 jobs, 8 minutes) passed 19 checks,
+drc, lvs and rebuilt (``signoff run --only``, 8 jobs, 9 minutes) passed 19 checks,
 crossings and equiv among them, and failed slack at -0.1348 ns setup (hold +0.053 ns),
 as the flow's extraction had read. Its goals check erred, since the bench that gives the
 workload figure and its activity was not part of that run. DRC and LVS were not run, and

@@ -535,7 +535,7 @@ Pipeline and latencies
      - register write
      -
 
-On cache hits P reads one line a cycle, and F2 appends it to the fetch buffer of eight operations, from which A offers one bundle a cycle. P holds a line back only when the buffer and the lines in F1 and F2 would leave no room for it once D has taken its bundles of the next three cycles. Bundles whose end is in the buffer count with their size. A bundle not yet seen whole counts with the operations already buffered plus one, or with the size of the bundle before it (after the head bundle, also that of the last bundle offered) if that is larger, and with at least two. After a cycle in which D held its bundle, nothing is counted. A line that does not fit when it reaches F2 is dropped and read again in the next cycle, unless D holds its bundle. Straight-line code on cache hits thus issues one bundle a cycle for every bundle size and start word, after at most one cycle of start-up loss (testbench run workload, fetch rate: 16 bundles take 17 cycles, 18 for bundles of two operations from word 1 or 3).
+On cache hits P reads one line a cycle, and F2 appends it to the fetch buffer of eight operations, from which A offers one bundle a cycle. P holds a line back only when the buffer and the lines in F1 and F2 would leave no room for it once D has taken its bundles of the next three cycles. Bundles whose end is in the buffer count with their size. A bundle not yet seen whole counts with the operations already buffered plus one, or with the size of the bundle before it (after the head bundle, also that of the last bundle offered) if that is larger, and with at least two. After a cycle in which D held its bundle, nothing is counted. A line that does not fit when it reaches F2 is dropped and read again in the next cycle, unless D holds its bundle. Runs of bundles of one size on cache hits thus issue one bundle a cycle for every size and start word, after at most one cycle of start-up loss (testbench run workload, fetch rate: 16 bundles take 17 cycles, 18 for bundles of two operations from word 1 or 3). Code that mixes sizes can lose cycles where the count of a bundle not yet seen whole is too high: P then reads a line that does not fit when it reaches F2, and the buffer runs dry while the line is read again. For sizes 3, 4, 1 repeated from word 2 of a line, three bundles issue in five cycles (a probe of the fetch rate sequence with mixed sizes on the release 1.2 RTL, outside the testbench: 32 bundles take 53 cycles from word 2 or 3, 33 from word 0 or 1; sizes 4, 4, 1 take 41 to 45 cycles from every start word, sizes 2, 4 take 47 or 49 from word 1 or 3).
 
 A bundle issues when it enters E1. Every register result is written in W, and results bypass from the E1, E2 and E3 stage registers and from W. Accumulators are read and written only in E2 (MAC and ACLR write, MAC and EXT read), and each pipe holds one operation a stage, so a younger MAC never races an older EXT. The table gives the issue distance, the number of cycles from the issue of a producer to the earliest issue of a consumer.
 

@@ -24,7 +24,7 @@ export PROJECT_ROOT FLOW_DIR PDK_ROOT FLOW_HOME
 content_hash = $(firstword $(shell cat $(sort $(1)) /dev/null | sha256sum))
 chain_hash = $(firstword $(shell echo $(1) $(call content_hash,$(2)) | sha256sum))
 
-SYNTH_HASH     := $(call content_hash,$(SYNTH_RTL) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/constraints/func.sdc)
+SYNTH_HASH     := $(call content_hash,$(SYNTH_RTL) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/constraints/func.sdc $(FLOW_SCRIPTS)/canonical_netlist.py)
 FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH),$(addprefix $(FLOW_SCRIPTS)/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) $(PROJECT_ROOT)/flow/pins.csv)
 PLACE_HASH     := $(call chain_hash,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,place.tcl stage_timing.tcl clone_registers.tcl scan_chains.tcl reports.tcl) $(PROJECT_ROOT)/constraints/func.sdc)
 EARLY_HASH     := $(call chain_hash,$(PLACE_HASH),$(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(PROJECT_ROOT)/signoff/*.toml $(PROJECT_ROOT)/design.json))
@@ -42,12 +42,15 @@ place: $(PLACE_STAMP)
 early-ci: $(EARLY_STAMP)
 
 # SYNTHESIS
+# Synthesis names the buffers that it adds last in an order that changes from run to
+# run, and the placer's result follows that order. canonical_netlist.py names them in
+# the order of their output nets, so that the same RTL gives the same netlist file.
 $(SYNTH_STAMP):
 	rm -rf $(ORFS_WORK) $(FLOW_DIR)/stamps/1_synth.*
 	mkdir -p $(FLOW_DIR)/stamps $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) RTL_FILES="$(SYNTH_RTL)" synth
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	python3 $(FLOW_SCRIPTS)/canonical_netlist.py $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/reports/1_synth_stat.txt
 	touch $@
 

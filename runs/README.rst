@@ -363,6 +363,14 @@ standard cell area without the eight macros (700,783 um2).
      - 0
      - 0
      - 1,472,937
+   * - `synth_order <synth_order.rst>`_
+     - placement of release 1.2's RTL with the netlist order fixed (three runs, byte-identical databases, c996659)
+     - -0.051
+     - -0.10
+     -
+     -
+     -
+     - 1,300,947
 
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.

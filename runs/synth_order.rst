@@ -70,5 +70,38 @@ lengths run side by side, and then in the build of c996659:
   them in the order of their names.
 
 The placement thus still reverts after a divergence: the mend makes it repeat, not
-converge. The stages after placement had not been run on this flow when this record
-was written, so its routed block is not release 1.2's signed-off block.
+converge.
+
+Stages after placement
+----------------------
+
+``make gds`` in the build of c996659 went on from that placement. The tie cells that
+stand elsewhere change the tree stage's repair a little (853 endpoints with setup
+violations before repair, against 850 in release 1.2's build), and the block departs
+from release 1.2's from there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this build
+     - release 1.2's build
+   * - route, extracted, slow setup WNS (ns)
+     - -0.322 (TNS -8.65)
+     - -0.241 (TNS -3.72)
+   * - route, extracted, hold WNS slow / fast (ns)
+     - +0.099 / -0.001
+     - +0.097 / +0.006
+   * - route, wire length (um)
+     - 7,332,657
+     -
+   * - clk latency spread at the registers (ns)
+     - 0.479
+     -
+   * - ECO stage, round 1, detailed route violations
+     - 13,306 after the first iteration, 722 when this record was written
+     - 12,984 after the first iteration
+
+The route stage took 59 minutes. Round 1 of the ECO stage was still in detailed routing
+when this record was written, and the run stopped with the session: the rounds, the
+sizing stage, GDS and sign-off have not been run on this flow.

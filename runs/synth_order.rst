@@ -92,16 +92,13 @@ from release 1.2's from there:
    * - route, extracted, hold WNS slow / fast (ns)
      - +0.099 / -0.001
      - +0.097 / +0.006
-   * - route, wire length (um)
-     - 7,332,657
-     -
    * - clk latency spread at the registers (ns)
      - 0.479
-     -
+     - 0.480
    * - ECO stage, round 1, detailed route violations
      - 13,306 after the first iteration, 722 when this record was written
      - 12,984 after the first iteration
 
 The route stage took 59 minutes. Round 1 of the ECO stage was still in detailed routing
-when this record was written, and the run stopped with the session: the rounds, the
+when this record was written, and the run ends with this session: the rounds, the
 sizing stage, GDS and sign-off have not been run on this flow.

@@ -91,7 +91,7 @@ Stopping the memory port clock
 A halted core starts no I-cache refill, so the chip's power manager can stop the clock of the fabric port that faces this master while the core is halted. The port behaviour after a halt is given in the VDSP core interface, section AXI usage. The power manager can rely on the following.
 
 - After STATUS bit 0 reads 1, no read on ID 0 starts until the core is resumed or reset.
-- The bundles that issued before the halt still complete. They start at most three reads on ID 1 and four writes on ID 2, each one within 24 ``clk`` cycles of the halt or of the last cycle in which the port was busy, whichever is later. The port is therefore idle for good once STATUS bit 0 has read 1 and, counted from that read, no valid has been high and no accepted transaction has been unanswered for 24 consecutive ``clk`` cycles.
+- The bundles that issued before the halt still complete. They start at most three reads on ID 1 and five writes on ID 2, each one within 24 ``clk`` cycles of the halt or of the last cycle in which the port was busy, whichever is later. The port is therefore idle for good once STATUS bit 0 has read 1 and, counted from that read, no valid has been high and no accepted transaction has been unanswered for 24 consecutive ``clk`` cycles.
 - The master holds every valid and its payload until the handshake, so a request that meets a stopped port clock waits and is not lost.
 
 STATUS bit 0 and an answered fabric alone are not enough. A write-through store or a load miss of a bundle that issued before the halt can start after both, because a refill on ID 1 waits for every earlier write response.

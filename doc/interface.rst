@@ -461,8 +461,8 @@ Let cycle H be the cycle in which a halt is taken (the core is halted from cycle
      - three reads, one at a time
      - refills for the memory operations of the bundles in E1, E2 and E3 when the halt was taken
    * - 2
-     - four writes (write-through) or three (copy-back)
-     - the queued write-through stores, or the write-backs of those bundles' misses and DCWBI
+     - five writes (write-through) or three (copy-back)
+     - the write that the master presents at the halt and the queued write-through stores, or the write-backs of those bundles' misses and DCWBI
 
 Responses to transactions started earlier arrive as usual. No bound in cycles holds for the last of them, since each waits for the slave. Each starts within 24 ``clk`` cycles of cycle H or of the last cycle in which the port was busy (any valid high or any transaction outstanding), whichever is later. A port that has been idle for 24 cycles from cycle H on therefore stays idle until the core is resumed or reset. A refill request withdrawn at the halt may have cleared the valid bit of its victim way, so the halt can cost one I-cache line.
 

@@ -705,7 +705,7 @@ The core starts no I-cache refill while it is halted, whatever the cause. A line
 Let cycle H be the cycle in which the halt is taken, so that the core is halted from cycle H + 1. From cycle H + 1 on, until a resume, a core reset or a ring reset, the AXI port shows only these transactions.
 
 - At most one read on ID 0: the refill whose request the master took in cycle H or earlier. Its AR is presented in cycle H + 1 at the latest. It completes and fills its line.
-- The D-side transactions of the bundles that issued before the halt, at most one memory operation in each of E1, E2 and E3. They start at most three reads on ID 1, one at a time, and at most four writes in write-through mode (the stores that the write queue holds or has room reserved for) or three write-backs in copy-back mode.
+- The D-side transactions of the bundles that issued before the halt, at most one memory operation in each of E1, E2 and E3. They start at most three reads on ID 1, one at a time, and at most five writes in write-through mode (the one that the master presents and the four that the write queue holds or has room reserved for) or three write-backs in copy-back mode.
 - The responses of transactions that started before cycle H + 1.
 
 No bound in cycles holds for the last of them, because each D-side transaction waits for the slave. The core starts each within 24 cycles of cycle H or of the last cycle with a valid high or a transaction outstanding, whichever is later (see the interface document, section AXI usage). IMISSES does not change from cycle H + 2 on.

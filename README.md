@@ -57,6 +57,8 @@ signoff/pending is empty. Known weaknesses of release 1.2's block: the setup mar
 
 Two drawn mutants survive the testbench, as listed misses. The first is I1's `e3_media_wen` without its reset (rtl/vdsp_ipipe.sv). The flop clears at the first clock edge inside the core reset, since its inputs are already reset, and nothing reads it before that edge but the W stage's clock gate and the media bypass, whose loads are reset or unread until they load again. A probe outside the bench compared every output in every cycle for core resets at 24 phases, with MTM and MLW in flight in I1, and found the design and the mutant alike. The mutant shows only for a reset pulse shorter than one clock period with `scan_mode` high, which the interface rules out, and then only as the content of a media register, which the specification leaves undefined after a core reset. The second is decode's `halted` stuck at 0 in `d_load`, which only makes the first bundle after a HALT_OP resume issue one cycle earlier (runs/eco_halt.rst). The media registers are cleared by the core reset, where the specification leaves them undefined.
 
+No check counts the writes after a halt the way the interface's bound of five in write-through mode does. The own check halt_port counts the writes whose AW is presented from cycle H + 1 on (at most four, and its drain scenario reaches four), so a write that the master already presents at the halt and that is accepted after it is not counted. The bound of five rests on a reading of the write queue and the AXI master (rtl/vdsp_lsu.sv, rtl/vdsp_axi.sv).
+
 The checks of the ring reset between clock edges and of a resume that changes the cache mode need a delayed synchronizer or a look at the nets between the ring synchronizers and the core, which zero-delay simulation gives no other way. Sign-off's design check refuses a testbench that reaches inside the design, so these two checks stand in a white-box bench of their own (`make ring-race`, tests/ring_race_tb.sv), and the testbench holds black-box versions of the same scenarios, which also pass on the RTL before the mends.
 
 ## RTL freeze

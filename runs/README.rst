@@ -371,6 +371,22 @@ standard cell area without the eight macros (700,783 um2).
      -
      -
      - 1,300,947
+   * - `eco_window <eco_window.rst>`_
+     - the build of c996659, ECO round 1 in detailed routing (repaired to +0.100 ns on the placement estimate); one short left after 44 iterations, stopped with the session
+     -
+     -
+     -
+     -
+     - 1
+     -
+   * - `eco_window <eco_window.rst>`_ (trial)
+     - trial floorplan with a 45% blockage above the I-cache tag macro, placement (not taken into the flow)
+     - -0.683
+     - -4.80
+     -
+     -
+     -
+     -
 
 The sustained throughput of a filter kernel on the RTL is recorded in
 `throughput <throughput.rst>`_.

@@ -96,9 +96,11 @@ from release 1.2's from there:
      - 0.479
      - 0.480
    * - ECO stage, round 1, detailed route violations
-     - 13,306 after the first iteration, 722 when this record was written
-     - 12,984 after the first iteration
+     - 13,306 after the first iteration, one from the 33rd to the 44th (a second run of the round, runs/eco_window.rst)
+     - 12,984 after the first iteration, none after the 28th
 
-The route stage took 59 minutes. Round 1 of the ECO stage was still in detailed routing
-when this record was written, and the run ends with this session: the rounds, the
-sizing stage, GDS and sign-off have not been run on this flow.
+The route stage took 59 minutes. Round 1 of the ECO stage was run twice from the route
+stage's database and stopped both times with the session: the first run after 722
+violations, the second after 5 hours 15 minutes with one short left in the crowded
+window above the I-cache tag macro (runs/eco_window.rst). The rounds, the sizing stage,
+GDS and sign-off have not been run to the end on this flow.

@@ -18,7 +18,7 @@ Release 1.2 is signed off: the full `signoff run signoff/vdsp.toml --record` on 
 
 The block was laid out by a new run of the flow from synthesis, not by an ECO on release 1.1's block. Its route reached -0.241 ns on the extracted block, the ECO stage's two rounds -0.077 and -0.135 ns, and the sizing stage, which upsizes cells in place timed on the last round's extraction, resized one gate on I0's branch target adder path and read +0.070 ns (runs/layout_12.rst). The hand-off views in views/ are this block's.
 
-Synthesis wrote the buffers that it adds last in an order that changed from run to run, and the placer's result followed it: release 1.2's block was built from one such order, and on another a CI run's placement did not converge. Since c996659 the synthesis stage puts those buffers in a fixed order (flow/scripts/canonical_netlist.py, runs/synth_order.rst), and placement repeats exactly: three runs wrote the same database, which matches release 1.2's placement in every cell but 74 of the 8,407 tie cells. Release 1.2's block itself cannot be rebuilt exactly from committed files. `make gds` on this checkout builds a block from the same RTL that has not been through sign-off; runs/synth_order.rst records how far its stages have been run.
+Synthesis wrote the buffers that it adds last in an order that changed from run to run, and the placer's result followed it: release 1.2's block was built from one such order, and on another a CI run's placement did not converge. Since c996659 the synthesis stage puts those buffers in a fixed order (flow/scripts/canonical_netlist.py, runs/synth_order.rst), and placement repeats exactly: three runs wrote the same database, which matches release 1.2's placement in every cell but 74 of the 8,407 tie cells. Release 1.2's block itself cannot be rebuilt exactly from committed files. `make gds` on this checkout builds a block from the same RTL that has not been through sign-off; runs/synth_order.rst records how far its stages have been run: its first ECO round has not finished in two runs, the second stopped after 5 hours 15 minutes with one short left in the window above the I-cache tag macro, where the clock tree stage raises the cell density from 63% to 82% (runs/eco_window.rst).
 
 The earlier ECO of the halted-core change on release 1.1's block (eco/, signoff/vdsp_eco.toml, runs/eco_halt.rst) is not built now. Its scripts and patches stay as they ran at commit 5fb6cf0, where `make eco-gds` builds it after release 1.1; its last run missed setup by 0.372 ns on the new read address logic.
 
